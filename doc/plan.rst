@@ -1,0 +1,298 @@
+Design plan
+===========
+
+estuary_hc is one header-cache slice of the network processor. It holds 256 windows of 128 bytes, each a copy of the head of a packet, in 16 word-interleaved 256x64 SRAM banks. Eight thread ports read and write the windows through a request crossbar and a response crossbar. A window command port acquires a window for a packet handle, which fills it from packet memory with SEC-DED checking, and releases it, which writes the dirty halves back. The neighbouring slices' 544-bit packet ring crosses the block in exactly two cycles. The block is one flat level on ASAP7, clocked at 1.2 GHz (833 ps), with about 50,000 placed cells and 17 SRAMs.
+
+What is seen at the ports is given in the Interface specification, and this plan does not repeat it.
+
+Units and data flow
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - unit (instance)
+     - job
+     - size drivers
+   * - ``hc_thread_port`` x8 (``u_access/g_port[p]/u_port``)
+     - request queue with registered ready, every entry offered to the bank arbiters, response register
+     - 4 entries of 56 bits, 39-bit response
+   * - ``hc_req_xbar``
+     - round-robin arbiter per bank over all queue entries, fill and write-back claims, drains, pending-entry count, request register per bank
+     - 16 arbiters over 32 entries, 16 x 56-bit request registers
+   * - ``hc_bank`` x16 (``u_access/g_bank[b]/u_bank``)
+     - bank pipeline: SRAM wrapper, pending writes, read-modify-write merge, forwarding, fill write, write-back read
+     - ``PEND_DEPTH`` entries of about 75 flops and 150 cells, about 1,000 cells at depth 2
+   * - ``hc_rsp_xbar``
+     - one-hot select of the responding bank for each port
+     - 8 x 39 bits of 16:1
+   * - ``hc_win_ctrl`` (``u_win_ctrl``, directory ``u_dir``)
+     - window command port, free map, held flags, dirty bits, directory, owner check, acquire and release sequencing
+     - 256 + 256 + 512 flops, one 256x34 SRAM
+   * - ``hc_fill`` (``u_fill``)
+     - fill reads against 16 read credits, intake of fill beats, check and correct, bounded re-read, fill claims
+     - intake of 4 beats of 585 bits, 8 decoders
+   * - ``hc_wb`` (``u_wb``)
+     - write-back claims, encode, write credits in the order of the beats
+     - 576-bit beat register, 8 encoders
+   * - ``hc_secded_enc``, ``hc_secded_dec``
+     - Hsiao (72,64)
+     -
+   * - ``hc_ring_station`` x2 (``u_ring_west``, ``u_ring_east``)
+     - ring pipeline stations, no reset, data flops gated by the beat's valid
+     - 2 x 545 flops
+   * - ``hc_csr`` (``u_csr``)
+     - AXI4-Lite slave on ``csr_clk``, registers, interrupt, ``csr_phase``
+     -
+   * - ``hc_err_count`` (``u_err_count``)
+     - corrected and uncorrected counts and their overflow flags, on ``core_clk``
+     - 2 x 8 bits
+   * - ``hc_clkrst`` (``u_clkrst``)
+     - divide-by-two clock gate, reset synchronizers, reset fan-out
+     -
+   * - wrappers
+     - ``hc_sram_bank``, ``hc_sram_dir``, ``hc_clock_gate``, ``hc_sync``
+     -
+
+``hc_access`` (``u_access``) groups the thread ports, both crossbars and the banks. Fills and write-backs enter it as claims, and it reports each granted thread write so that the window control can set the dirty bit of the write's half.
+
+Thread requests enter on the north edge and wait in their port queues. The bank arbiters sit in the north zone above their columns, and a granted request goes down its column to the bank. Read data come back up the column to the response crossbar and the port. Fill beats enter on the south edge with word k under column k, are checked in the lower channel of that column, and go up the column to bank k (half 0) or bank 8+k (half 1). Write-back words take the same path down and are encoded next to their pins. The ring crosses the middle of the block on its own band, clear of the crossbars.
+
+Thread access pipeline
+----------------------
+
+Edge n is the clock edge n cycles after the edge that samples the request at the port.
+
+====  ===========================================================================  ===========
+edge  stage                                                                        place
+====  ===========================================================================  ===========
+0     request sampled into the port queue                                          north zone
+1     the bank arbiter grants one entry, granted request registered per bank       north zone
+2     request registered at the bank (address, data, byte enables, tag, port)      bank column
+3     SRAM samples the address (a read, or the read of a read-modify-write)        bank
+4     SRAM data merged with forwarded data, read half or merged write registered   bank column
+5     response registered at the port through the response crossbar                north zone
+====  ===========================================================================  ===========
+
+The neighbour samples the response at edge 6, so the uncontended read latency is 6 cycles against the specification's limit of 7. We keep the spare cycle for a second transport stage in case trial placement shows that a crossbar path needs one. Every access to a bank responds at a fixed latency from its grant, and a port gets at most one grant a cycle, so no two responses reach one port in the same cycle.
+
+Arbitration follows these rules:
+
+- Each port offers every entry of its queue. A bank grants the oldest eligible entry, in round robin over the ports, and an entry never passes an older entry of its own port to the same bank.
+- The arbiter grants bank b only when the bank can take the request in that slot. Fill and write-back claims come first, then a drain when the pending buffer is full, then threads. A drain also takes every slot that claims and threads leave idle.
+- The arbiter keeps each bank's pending-entry count at grant time. An entry is counted taken when a write that misses is granted, and counted free when a drain is granted.
+- A write whose address matches a pending entry, or a write still in flight to that bank, is a hit and takes no entry. An entry whose drain has already been granted is left out of this check, so a write to its address needs a free entry and is counted as taking one.
+- A write is granted only on a hit or with a free entry.
+
+Bank pipeline
+-------------
+
+Stage A is the cycle in which the bank request register drives the SRAM pins, and the SRAM samples at its end. Stage B is the next cycle, in which the read data appear about 240 ps after the edge (estimate from the typical-only SRAM view). The bank serves five operations: thread read, thread write (read-modify-write), fill write (whole word, no merge), write-back read and drain (a pending entry written to the SRAM).
+
+- In A the address is compared with every valid pending entry and with the operation in B, and the hits are registered.
+- In B the word is taken from, in order of priority, the result of the write that was in B one cycle earlier at the same address (the only bypass), the matching pending entry, or the SRAM data. A write then applies its byte enables to that word.
+- At the end of B a thread write updates the pending entry at its address or takes a free one. The operation in B carries the index of the entry that it will hold, and a bypass hit in A takes that index as its pending hit, so an address never has more than one entry.
+- A drain is granted with the index of the oldest entry that matches no write in flight. In its A it writes that entry's current data to the SRAM and frees it. It is cancelled only if the entry has been cleared by a fill or the operation in B is a write to the entry's address. A read in B may use the entry in the cycle that frees it.
+- A fill write clears any pending entry at its address at the end of its A, so stale writes of a window's last owner never reach the new packet.
+- A write-back read forwards exactly as a thread read does, so a beat contains every write that its banks accepted before it. Its data leave ``hc_access`` at a fixed latency after the claim, in claim order.
+- A thread write is reported to the window control in its grant cycle, with its window, so a write whose response has come out has always set its dirty bit.
+
+These are the only stalls and bypasses. The bank pipeline model is built with exactly these.
+
+Window protocol
+---------------
+
+Acquire takes the lowest free window, clears its dirty bits, writes the directory (handle, owner, FILLING) and sends two fill reads, half 0 first. Each beat is checked as it lands. Single-bit errors are corrected in line and counted, and a beat with a double-bit error is discarded, counted once and read again up to ``CONTROL.REREAD_LIMIT`` times. When both halves have landed the directory goes to VALID, the window's held flag is set and the response is OK. With no free window the response is FULL at once. When a half runs out of re-reads the response is ERROR, but only once no read of either half is outstanding, and the window is then freed.
+
+Release is checked first and refused with BAD unless the free map shows the window allocated, the held flag is set and the directory's owner equals the command's tag. A release that passes clears the held flag, so a second release, or a release while the window is FILLING, returns BAD. It then writes back each dirty half. A claim reads the eight banks with forwarding, the words are encoded, and the beat is sent when a write credit is held. Packet memory returns write credits in the order of the beats, and only once a beat is visible to later reads, so the window control holds the release's OK until the credits of its own beats have returned. The window is then freed and the response is OK. A release with no dirty half is answered at once.
+
+Fills and write-backs each run at one window every four cycles while threads run. A small scheduler in the window control never lets a fill claim and a write-back claim for the same half meet in one cycle. Claims of different halves may go together.
+
+The window protocol model checks ownership, data, order and deadlock under these rules.
+
+Memories and address map
+------------------------
+
+- Bank b (``u_access/g_bank[b]/u_bank/u_sram/u_macro``, ``fakeram_256x64``, 16.72 x 42 um, pins on its west edge on M4, no write mask) holds 64-bit word b of every window at address = window.
+- A thread offset o selects bank ``o[4:1]`` and half-word ``o[0]`` (0 is bits 31:0). Half h of a window is banks 8h to 8h+7, and word k of a beat (``data[64k+63:64k]``, ``ecc[8k+7:8k]``) belongs to bank 8h+k.
+- The directory (``u_win_ctrl/u_dir/u_macro``, ``fakeram7_256x34``, 8.93 x 42 um) holds handle (24 bits), owner tag (6) and state (4) at address = window.
+- The free map, held flags and dirty bits are flops, so a core reset clears them and the release check is sound from any power-up state.
+- The kit's fakeram models OR a write into the old word. We use the wrappers only as write-then-read of whole words (a write stores ``wd_in`` exactly, a read returns the word one cycle later), and never use ``rd_out`` after a cycle without a read, because it is undefined then.
+
+Clocks and resets
+-----------------
+
+The clocks, reset lengths and the behaviour of each reset alone are in the Interface specification, Clocks and Resets.
+
+- ``core_clk`` comes from port ``clk`` and clocks everything except the register domain.
+- ``csr_clk`` is the output of a clock gate (``u_clkrst/u_csr_gate/u_icg``, ``ICGx2_ASAP7_75t_L``) whose enable toggles every core cycle, so it passes every second core pulse. The SDC makes it a generated clock with edges 1 2 5 on the gate's GCLK.
+- The divider and ``csr_phase`` are reset only while both synchronized resets are asserted, and the gate is held open then. Any overlap of the two resets therefore restarts the divider, and neither reset alone moves the phase. A master must align to ``csr_phase`` again after every such overlap.
+- Both reset inputs pass a two-flop synchronizer (``hc_sync``) on ``core_clk`` and a two-stage fan-out pipeline. Every flop resets synchronously, because ASAP7 has no scan flop with an asynchronous reset. The reset inputs are bounded by the specification's longest ``set_max_delay`` of 833 ps.
+- The core and register domains are one clock family, and their crossings are timed at one core period.
+- In shift mode ``test_mode`` holds the divider gate open, so every flop shifts on ``scan_clk``, and ``scan_en`` drives the test enable of every clock gate.
+
+Scan and test
+-------------
+
+- Full scan in 16 chains of equal length, about 690 flops each at the planned 11,000 flops (estimate), so a load takes about 6.9 us at 100 MHz.
+- Synthesis maps flops to ``DFFHQN`` (``DFFHQx4`` is left out because it has no scan twin), and a script swaps them to ``SDFHx1`` after the floorplan. ``SDFH`` has only QN, so the chains invert.
+- Chains are stitched by placement. A chain that passes from the core into the register domain gets a lockup latch, and no chain ends on a synchronizer's first stage.
+- The scan ports stand in the RTL with ``scan_out`` tied low and are listed as inserted.
+- A shift simulation through every chain and a four-state reset simulation are the project's own scripts.
+
+Floorplan
+---------
+
+The die is 298 x 149 um with the long axis east-west, and the core is inset by 2 um on every side (see Sizes and margins). From north to south the core has five zones.
+
+=====================  ===========  ==============================================================================
+zone                   height (um)  contents
+=====================  ===========  ==============================================================================
+north zone             27           port queues under their pins, bank arbiters above their columns, response registers
+upper bank row         42           banks 0 to 7, one per column, channels with bank logic
+ring band              20           ring repeaters, clock trunk and spine, window control at the east end
+lower bank row         42           banks 8 to 15 under banks 0 to 7, directory at the east end
+south zone             14           packet-memory registers, word k under column k, fill and write-back control
+=====================  ===========  ==============================================================================
+
+- Column k (0 to 7) is 31 um wide. It holds a 14.28 um channel on the west side for bank logic and hold buffers, then the macro. The eight columns start 16 um from the west core edge and end at 264 um.
+- The west strip (16 um) holds ring station ``u_ring_west`` next to the ring pins, the register domain, the reset synchronizers and the scan ends. The east strip (30 um) holds ``u_ring_east`` in the band, and the directory with the window control at the east end of the lower row and band, so both banks of a column stay over their packet-memory word.
+- SEC-DED decoders and encoders sit in the lower channels, next to the pins that they serve.
+- The crossbars fan out east and west in the north zone on M4 and M6 and go down the columns on M5 and M7.
+- The ring uses the band's M4 and M6 tracks and also M6 over both bank rows, which the SRAMs leave free (they block only M1 to M4).
+- Every macro is R0 (pins west), placed by a script that finds it by name, on the placement grid, with a 1 um halo. Each channel keeps 12.28 um of rows.
+- Sign-off requires every cell within 30 um of a tap along both of its wells. Every row segment, including each channel segment beside a macro, must hold a tap. The floorplan check counts taps by query after the tap step, and the script adds taps where the stock step leaves a segment without one.
+
+Pins are placed by script, by query, in this order.
+
+=====  ======  =========================================================================================================
+edge   layer   order
+=====  ======  =========================================================================================================
+north  M5      centred, west to east: thread ports 0 to 7, each with its request then response bits (97 pins), then the window command port (59 pins), nearest the window control
+south  M5      word k of ``pm_fill_data``, ``pm_fill_ecc``, ``pm_wr_data`` and ``pm_wr_ecc`` (144 pins) under the channel of column k, then the 73 control and credit pins at the east end
+west   M4      south to north: ``scan_in``, ``scan_out``, ``ring_in_valid`` and ``ring_in_data[0]`` to ``[543]`` centred on the band, ``clk``, ``rst_core_n``, ``rst_csr_n``, ``test_mode``, ``scan_en``, then the register port
+east   M4      ``ring_out_valid`` and ``ring_out_data``, each bit at the same height as its west twin
+=====  ======  =========================================================================================================
+
+The ring and packet-memory pin orders are part of the hand-off, so the neighbours can adopt them.
+
+Clock tree
+----------
+
+- The clock enters on the west edge just north of the ring pins. A trunk runs along the band to the centre and feeds a balanced tree to 16 taps, one for each column and bank row. The leaves are built below the taps by the tree builder, with every gated net listed so that it gets a tree of its own.
+- SRAM clock pins are taken off the net before clock tree synthesis and hung on their column's tap afterwards. They skip the leaf level and arrive about 40 ps ahead of the registers (estimate). The lead removes most hold buffers at the SRAM inputs, and the read path in stage B gains the same amount.
+- The divider gate sits at the trunk's end near the centre, and the register domain's tree runs from there to the west strip. Its registers are balanced with the core, because their crossings are timed at one core period.
+- Ring stations at the far edges and the north-edge port registers are balanced to the mean arrival rather than left where the tree first reaches them. Port input registers sit up to 20 ps before the mean and port output registers up to 20 ps after it, so that the ports' minimum delays of 0 ps need few hold buffers.
+- Clock wires are estimated on M5 (19 ohm/um rather than the platform's 51), and the tree uses ``BUFx12``. The trunk gets double width and spacing.
+
+Power grid
+----------
+
+- M1 and M2 follow the rows. Straps run on M5 (vertical) and M6 (horizontal), then M7, with wide straps on M8 and M9, which carry power only. Signals stay on M1 to M7.
+- M5 straps also cross every SRAM to reach its M4 supply stripes, which repeat every 0.768 um across the macro.
+- pdngen's vias above M6 break the deck's spacing, so the grid script gives every ``add_pdn_connect`` from M6 up a cut pitch.
+- The platform gives M8 and M9 no resistance. The flow's own drop analysis sets them to the extraction rules' values before it runs.
+- The block is fed over its M9 pins, and static drop is judged per rail (budget below).
+
+Sizes and margins
+-----------------
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+These figures are a plan estimate. The trial synthesis cell area replaces them before the outline is fixed at RTL freeze.
+
+- The cells take 11,000 flops x 0.365 um2 = 4,015 um2 and 39,000 other cells x 0.1 um2 = 3,900 um2, which gives 7,915 um2.
+- The macros take 16 x 16.72 x 42 um = 11,236 um2 for the banks and 8.93 x 42 um = 375 um2 for the directory, which gives 11,611 um2.
+- At 46% starting utilization the core needs 19,526 / 0.46 = 42,448 um2, which is 291.4 x 145.7 um at 2:1.
+- We take a 2:1 die of 298 x 149 um. With a 2 um core margin the core is 294 x 145 um (42,630 um2, 45.8%), snapped to the site grid by the floorplan script.
+- Each 1,000 flops more adds about 790 um2 of core at 46%, or about 1.4 um of height and 2.7 um of width.
+- The strips and columns fill 16 + 8 x 31 + 30 = 294 um across, and the zones 14 + 42 + 20 + 42 + 27 = 145 um in height.
+
+Pins per edge
+~~~~~~~~~~~~~
+
+Pins on the north and south edges go on M5, and on the west and east edges on M4, both at a track pitch of 0.048 um.
+
+=====  ===========  ======  =====  ==============  =========  ==================================
+edge   length (um)  tracks  pins   pin pitch (um)  span (um)  share of the edge
+=====  ===========  ======  =====  ==============  =========  ==================================
+north  298          6,208   835    0.192           160.3      81% of the middle two thirds
+south  298          6,208   1,225  0.096           117.6      39% (8 groups of 13.8 and 7.0)
+west   149          3,104   682    0.096           65.5       44% (ring 52.3)
+east   149          3,104   545    0.096           52.3       35%
+=====  ===========  ======  =====  ==============  =========  ==================================
+
+The west edge carries 545 ring pins, 100 register-port pins and 37 clock, reset and test pins. A 20 um band alone would hold only 416 tracks at one pin a track, which is why the ring pins spread over 52.3 um centred on the band.
+
+Stage budgets
+~~~~~~~~~~~~~
+
+At the slow corner (SS, 0.63 V, 100 C) we plan an LVT gate at 15 to 25 ps, a flop's setup at 20 ps and its clock-to-Q at 50 ps. The SRAM view is typical-only, so its figures are estimates. Its 218 ps read plus the 10% derate that sign-off applies to such instances gives 240 ps, and it needs 50 ps of setup and 50 ps of hold.
+
+=================================  ========================================  ==========
+path                               arithmetic (ps)                           left (ps)
+=================================  ========================================  ==========
+flop to flop                       833 - 25 uncertainty - 20 - 50            738
+stage A, flop to SRAM pin          833 - 25 - 50 SRAM setup - 50 - 40 lead   668
+stage B, SRAM read to flop         833 + 40 lead - 25 - 20 - 240             588
+=================================  ========================================  ==========
+
+The 5% late derate on cells and nets takes about 35 ps of a full 738 ps path. Stage B needs one 3:1 word mux, the byte merge and the half select after the SRAM data (about 8 gates, with the hits registered in A), which leaves over 350 ps (estimate). Within a column the skew between the SRAM pin and its registers can take up to 30 ps more from stage A or B. The longest crossbar path, from the lower row of column 0 to port 7, is about 280 um of wire plus a 16:1 select in one 738 ps stage, and the ring runs from station to station across about 290 um in one.
+
+Port budgets
+~~~~~~~~~~~~
+
+Sign-off counts port delays from the mean clock arrival at the registers, so the insertion delay cancels and a port register is charged only its offset from the mean (at most 41.7 ps). An input keeps the period less the input delay, uncertainty, setup and that offset. An output keeps the period less the output delay, uncertainty, clock-to-Q and the offset. Inputs are driven by ``BUFx4_ASAP7_75t_L`` and outputs load 5 fF.
+
+==============  ===========  ============  =================  ==================
+ports           delay (ps)   inside (ps)   input path (ps)    output path (ps)
+==============  ===========  ============  =================  ==================
+``thr_, win_``  330 of 833   503           416                386
+``pm_``         415 of 833   418           331                301
+``ring_``       375 of 833   458           371                341
+``csr_``        830 of 1666  836           749                719
+==============  ===========  ============  =================  ==================
+
+The north-edge port registers sit under their pins and the packet-memory registers under their columns, so each port path is a short wire with a buffer or two.
+
+Clock insertion and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========================================  ===============  =========================================================
+item                                       limit            plan
+=========================================  ===============  =========================================================
+insertion to every flop and SRAM pin       350 ps           trunk 80, tree to the taps 120, leaves 80, so about 280
+insertion in the register domain           420 ps           divider gate about 40 more, tree back to the west strip
+skew, SRAM pins included                   80 ps            registers within 40 (mean +/- 20), SRAM pins 40 +/- 10 early, so 70
+port registers from the mean arrival       41.7 ps          within 20
+clock pin slew at typical                  60 ps            ``BUFx12`` tree on M5 to M7
+=========================================  ===============  =========================================================
+
+The port rule is sign-off's for ASAP7 (5% of the 833 ps period). We hold the register port to the same 41.7 ps. The insertion figures are budgets to be measured after the tree, and the clock report gives insertion per SRAM and per port register.
+
+Hold
+~~~~
+
+Hold uncertainty is 10 ps on every clock, and the SRAM inputs need about 50 ps of hold (estimate, typical-only view). With the 40 ps lead an SRAM input needs only 50 + 10 - 40 = 20 ps of clock-to-Q and wire at the fast corner, which a flop gives unaided. Without the lead, the 16 x 74 bank inputs and 44 directory inputs would need about five buffers each, which is about 6,100 buffers or 450 um2. Hold buffers must stay under 10% of cell area, about 790 um2 at the planned 7,915 um2, or about 10,800 cells of ``BUFx2`` size (0.073 um2). The ring and thread ports have minimum delays of 0 ps, so their registers are kept on the safe side of the mean as the clock tree plan says.
+
+IR drop
+~~~~~~~
+
+The budget is 3% per rail, which is 18.9 mV of 0.63 V at SS, or 21 mV of 0.7 V at TT, where sign-off takes its power by default. The SRAMs draw 17 x 3 mW = 51 mW. We plan the logic at about 30 mW at TT, from the flops and the tree at about 1.5 fJ a flop a cycle (20 mW with no gating) and the rest of the logic and wires at about 10 mW. This is an estimate until the workload run gives the activity. About 81 mW at 0.7 V is 116 mA per rail, so the grid from the M9 pins to the worst cell may have at most 21 mV / 116 mA = 0.18 ohm. We share it as 7 mV on M8 and M9, 7 mV on M5 to M7 and 5 mV on the rails and vias, with 2 mV spare. Each SRAM draws about 4.3 mA through its own M5 straps.
+
+Throughput
+~~~~~~~~~~
+
+Every bank takes one access a cycle, so the slice has 16 bank slots a cycle.
+
+- Fills at one window every four cycles write 16 words per 4 cycles, which is 4 slots a cycle.
+- Write-backs at the same rate, with both halves dirty, read 4 slots a cycle.
+- A thread read takes 1 slot. A thread write takes 2, the read of its read-modify-write and its drain.
+- Three accesses a cycle at 50% writes take 1.5 x 1 + 1.5 x 2 = 4.5 slots.
+- The total is 4 + 4 + 4.5 = 12.5 of 16 slots (78%). At 100% writes it is 14 of 16, and at 0% it is 11.
+
+The spare slots absorb the bank conflicts of random traffic, which the four-entry queues and the all-entry arbitration exist to fill. The workload run (``+test=workload``) measures the figure at 50% writes, and the throughput runs at 0% and 100%. The directory sees three accesses per window (the write at acquire, the write of VALID and the read at release), which is 0.75 a cycle at one window every four cycles. The VALID write must therefore write the whole word rather than read it first, which would take the directory to a full cycle.
+
+``PEND_DEPTH`` is the sizing parameter. One step moves the slice by about 2,400 cells. The trial synthesis sets it within 1 to 3 to come nearest 50,000 placed cells, among the depths at which the workload meets 3 accesses a cycle.
