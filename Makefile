@@ -1,0 +1,98 @@
+export TMPDIR := /tmp
+
+FLOW_VARIANT ?= base
+NUM_CORES    := 4
+FLOW_WORK    := $(CURDIR)/build/flow
+RESULTS      := $(FLOW_WORK)/results/asap7/estuary_hc/$(FLOW_VARIANT)
+SECTIONS     := $(FLOW_WORK)/sections/$(FLOW_VARIANT)
+OPENROAD_RUN := openroad -exit -no_init -threads $(NUM_CORES)
+
+# DFFHQx4 has no scan twin, and the platform's config overwrites DONT_USE_CELLS, so it is set here.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+       WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) \
+       DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+ifeq ($(origin VERILOG_FILES),undefined)
+  RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+else
+  RTL_FILES := $(VERILOG_FILES)
+endif
+
+.PHONY: all synth floorplan place ci-flow cts route final model check-floorplan test-floorplan-check ci clean-flow
+all: place
+
+# CONFIGURATION SECTIONS
+# Each stage depends on its own section of flow/config.mk, rewritten only when its text changes, so a
+# changed setting restarts the flow at the first stage that reads it.
+$(SECTIONS)/%.mk: flow/config.mk
+	@mkdir -p $(SECTIONS)
+	@awk -v want="$*" 'BEGIN { name = "common" } /^# [A-Z][A-Z ]+$$/ { name = tolower(substr($$0, 3)); gsub(/ /, "_", name) } name == want' $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+COMMON := $(SECTIONS)/common.mk $(SECTIONS)/libraries.mk
+
+# SYNTHESIS
+$(RESULTS)/1_synth.odb: $(RTL_FILES) $(COMMON) $(SECTIONS)/synthesis.mk flow/flow.sdc constraints/func.sdc
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+synth: $(RESULTS)/1_synth.odb
+
+# FLOORPLAN
+$(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.odb $(SECTIONS)/floorplan.mk $(SECTIONS)/routing.mk \
+                              flow/outline.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl
+	$(ORFS) do-2_1_floorplan
+
+$(RESULTS)/2_2_floorplan_macro.odb: $(RESULTS)/2_1_floorplan.odb $(SECTIONS)/macro_placement.mk flow/macros.tcl
+	$(ORFS) do-2_2_floorplan_macro
+
+$(RESULTS)/2_3_floorplan_tapcell.odb: $(RESULTS)/2_2_floorplan_macro.odb $(SECTIONS)/taps.mk flow/taps.tcl
+	$(ORFS) do-2_3_floorplan_tapcell
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/2_3_floorplan_tapcell.odb $(SECTIONS)/power_grid.mk flow/pdn.tcl
+	$(ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+# PLACEMENT
+$(RESULTS)/3_1_place_gp_skip_io.odb: $(RESULTS)/2_floorplan.odb $(SECTIONS)/placement.mk
+	$(ORFS) do-3_1_place_gp_skip_io
+
+$(RESULTS)/3_2_place_iop.odb: $(RESULTS)/3_1_place_gp_skip_io.odb
+	$(ORFS) do-3_2_place_iop
+
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/3_2_place_iop.odb flow/scan_stitch.tcl
+	$(ORFS) do-3_3_place_gp
+
+$(RESULTS)/3_4_place_resized.odb: $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_4_place_resized.odb
+	$(ORFS) do-3_5_place_dp do-3_place do-3_place.sdc
+
+place: $(RESULTS)/3_place.odb
+
+# CHECKS
+check-floorplan: $(RESULTS)/3_3_place_gp.odb
+	CHECK_ODB=$< CHECK_CONFIGS=flow/config.mk $(OPENROAD_RUN) scripts/check_floorplan.tcl
+
+ci-flow: $(RESULTS)/3_3_place_gp.odb
+	$(MAKE) --no-print-directory check-floorplan
+
+test-floorplan-check: $(RESULTS)/3_3_place_gp.odb
+	tests/check_floorplan_fails.sh $<
+
+ci:
+	scripts/ci.sh
+
+# LATER STAGES
+cts route final:
+	@echo "$@: not built yet" >&2; exit 1
+
+model:
+	$(MAKE) -C model
+
+clean-flow:
+	rm -rf $(RESULTS) $(SECTIONS) $(FLOW_WORK)/logs/asap7/estuary_hc/$(FLOW_VARIANT) \
+	       $(FLOW_WORK)/reports/asap7/estuary_hc/$(FLOW_VARIANT) $(FLOW_WORK)/objects/asap7/estuary_hc/$(FLOW_VARIANT)

@@ -1,0 +1,69 @@
+export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+export DESIGN_NAME     = estuary_hc
+export DESIGN_NICKNAME = estuary_hc
+export PLATFORM        = asap7
+
+# LIBRARIES
+# LVT comes first, so flops, buffers and the clock tree are LVT; SLVT is for repair.
+export ASAP7_USE_VT = LVT SLVT
+
+export MACRO_NAMES     = fakeram_256x64 fakeram7_256x34
+export ADDITIONAL_LEFS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+# The fakeram views are typical only, so both corners read them; the SDC derates them by 10%.
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+# The file list follows design.json; a bring-up run may give VERILOG_FILES on make's command line.
+ifeq ($(origin VERILOG_FILES),undefined)
+  ifneq ($(wildcard $(PROJECT_ROOT)/design.json),)
+    export VERILOG_FILES := $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/design.json))
+  else
+    export VERILOG_FILES := $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+  endif
+endif
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export SDC_FILE           = $(PROJECT_ROOT)/flow/flow.sdc
+export CORNER             = WC
+export ABC_CLOCK_PERIOD_IN_PS = 833
+
+# The stock FAx1/HAxp5 adder map and yosys's own ABC pass are slow at this clock.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS     = -noabc
+
+# DFFHQx4 has no scan twin: make's command line adds it to DONT_USE_CELLS (the platform overwrites the
+# variable here), so flops map to DFFHQN and are swapped to SDFH after the floorplan.
+
+# FLOORPLAN
+# The outline follows the synthesized area (scan flops counted at their SDFH size) unless CORE_WIDTH and
+# CORE_HEIGHT fix it.
+export CORE_TARGET_UTILIZATION = 46
+export CORE_TARGET_ASPECT      = 2
+export CORE_MARGIN_UM          = 2.16
+export PRE_FLOORPLAN_TCL       = $(PROJECT_ROOT)/flow/outline.tcl
+export POST_FLOORPLAN_TCL      = $(PROJECT_ROOT)/flow/floorplan.tcl
+
+# MACRO PLACEMENT
+export MACRO_PLACE_HALO      = 1 1
+export MACRO_PLACEMENT_TCL   = $(PROJECT_ROOT)/flow/macros.tcl
+
+# TAPS
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export TAPCELL_TCL       = $(PROJECT_ROOT)/flow/taps.tcl
+
+# POWER GRID
+export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY         = 0.60
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,2 @@
+source $::env(PROJECT_ROOT)/flow/scan_swap.tcl
+source $::env(PROJECT_ROOT)/flow/pins.tcl

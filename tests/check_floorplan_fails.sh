@@ -1,0 +1,35 @@
+#!/bin/bash
+# The floorplan check must pass on the placed design and fail on each broken input.
+set -u
+cd "$(dirname "$0")/.."
+odb=${1:?placed database}
+work=build/flow/tests
+mkdir -p "$work"
+check() {
+    CHECK_ODB=$1 CHECK_CONFIGS=$2 openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl > "$3" 2>&1
+}
+status=0
+
+if ! check "$odb" flow/config.mk "$work/good.log"; then
+    echo "FAIL: the check fails on the placed design ($work/good.log)"
+    status=1
+fi
+
+check "$odb" "flow/config.mk tests/cases/routing_above_m7.mk" "$work/layer.log"
+if [ $? -eq 0 ] || ! grep -q '^FAIL routing_layers' "$work/layer.log"; then
+    echo "FAIL: signals up to M9 were not caught ($work/layer.log)"
+    status=1
+fi
+
+if ! CASE_IN=$odb CASE_OUT=$work/mirrored_bank.odb openroad -exit -no_init tests/cases/mirrored_bank.tcl > "$work/mirrored_bank_make.log" 2>&1; then
+    echo "FAIL: the broken database could not be written ($work/mirrored_bank_make.log)"
+    status=1
+fi
+check "$work/mirrored_bank.odb" flow/config.mk "$work/mirrored.log"
+if [ $? -eq 0 ] || ! grep -q '^FAIL macro_placement' "$work/mirrored.log" || ! grep -q '^FAIL pin_sides' "$work/mirrored.log"; then
+    echo "FAIL: a mirrored bank or a port on the wrong edge was not caught ($work/mirrored.log)"
+    status=1
+fi
+
+[ $status -eq 0 ] && echo "floorplan check: passes on the design, fails on every broken input"
+exit $status
