@@ -20,7 +20,8 @@ else
   RTL_FILES := $(VERILOG_FILES)
 endif
 
-.PHONY: all synth floorplan place ci-flow cts route final model check-floorplan test-floorplan-check ci clean-flow
+.PHONY: all synth floorplan global-place place place-report layout-picture ci-flow cts route final model \
+        check-floorplan test-floorplan-check ci clean-flow
 all: place
 
 # CONFIGURATION SECTIONS
@@ -65,6 +66,8 @@ $(RESULTS)/3_2_place_iop.odb: $(RESULTS)/3_1_place_gp_skip_io.odb
 $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/3_2_place_iop.odb flow/scan_stitch.tcl
 	$(ORFS) do-3_3_place_gp
 
+global-place: $(RESULTS)/3_3_place_gp.odb
+
 $(RESULTS)/3_4_place_resized.odb: $(RESULTS)/3_3_place_gp.odb
 	$(ORFS) do-3_4_place_resized
 
@@ -72,6 +75,17 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_4_place_resized.odb
 	$(ORFS) do-3_5_place_dp do-3_place do-3_place.sdc
 
 place: $(RESULTS)/3_place.odb
+
+# REPORTS
+place-report: $(RESULTS)/3_place.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_place_timing
+
+# The picture is committed, so it must stay small.
+LAYOUT_PICTURE := runs/placement.png
+layout-picture: $(RESULTS)/3_place.odb
+	LAYOUT_ODB=$< LAYOUT_PNG=$(CURDIR)/$(LAYOUT_PICTURE) LAYOUT_WIDTH=640 QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -no_init flow/save_layout.tcl > $(FLOW_WORK)/layout_picture.log 2>&1
+	test $$(stat -c %s $(LAYOUT_PICTURE)) -lt 300000
 
 # CHECKS
 check-floorplan: $(RESULTS)/3_3_place_gp.odb
