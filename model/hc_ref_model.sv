@@ -386,6 +386,7 @@ package hc_ref_model;
     logic [23:0] handle [WINDOWS];
     logic [5:0] owner [WINDOWS];
     bit held [WINDOWS];
+    int epoch [WINDOWS];         // counts every change of owner
     bit dirty_sure [WINDOWS][2];
     bit dirty_maybe [WINDOWS][2];
     int reads_outstanding [WINDOWS];
@@ -404,6 +405,8 @@ package hc_ref_model;
       this.memory = memory;
       this.counters = counters;
       next_id = 0;
+      for (int w = 0; w < WINDOWS; w++)
+        epoch[w] = 0;
       reset();
     endfunction
 
@@ -418,6 +421,7 @@ package hc_ref_model;
         handle[w] = '0;
         owner[w] = '0;
         held[w] = 0;
+        epoch[w]++;
         dirty_sure[w][0] = 0;
         dirty_sure[w][1] = 0;
         dirty_maybe[w][0] = 0;
@@ -458,6 +462,7 @@ package hc_ref_model;
         error($sformatf("window %0d taken again while %0d fill reads of its failed acquire are outstanding",
                         window, reads_outstanding[window]));
       state[window] = WIN_FILLING;
+      epoch[window]++;
       handle[window] = acquire.handle;
       owner[window] = acquire.tag;
       held[window] = 0;
@@ -596,12 +601,12 @@ package hc_ref_model;
       end
     endfunction
 
-    function void acquire_response(win_status_e status, int window, logic [5:0] tag, longint at_edge);
+    function hc_acquire acquire_response(win_status_e status, int window, logic [5:0] tag, longint at_edge);
       hc_acquire acquire;
       acquire = find_acquire_by_tag(tag);
       if (acquire == null) begin
         error($sformatf("acquire response with tag %0d and no acquire outstanding", tag));
-        return;
+        return acquire;
       end
       foreach (acquires[i])
         if (acquires[i] == acquire) begin
@@ -621,17 +626,17 @@ package hc_ref_model;
           if (!acquire.resolved) begin
             error($sformatf("acquire tag %0d answered %s for window %0d before any fill read", tag,
                             status.name(), window));
-            return;
+            return acquire;
           end
           if (acquire.window != window) begin
             error($sformatf("acquire tag %0d answered window %0d, its fill used window %0d", tag, window,
                             acquire.window));
-            return;
+            return acquire;
           end
           if (acquire_of[window] != acquire) begin
             if (status == STATUS_OK)
               error($sformatf("acquire of window %0d answered OK after the window was taken again", window));
-            return;
+            return acquire;
           end
           if (reads_outstanding[window] != 0)
             error($sformatf("acquire of window %0d answered %s with %0d fill reads outstanding", window,
@@ -643,12 +648,14 @@ package hc_ref_model;
               error($sformatf("acquire of window %0d answered OK before both halves landed cleanly", window));
             if (!acquire.released_early) begin
               state[window] = WIN_VALID;
+              epoch[window]++;
               held[window] = 1;
             end
           end else begin
             if (!acquire.exhausted)
               error($sformatf("acquire of window %0d answered ERROR with no half past its re-read limit", window));
             state[window] = WIN_FREE;
+            epoch[window]++;
             held[window] = 0;
             memory.forget_window(window);
           end
@@ -657,6 +664,7 @@ package hc_ref_model;
         default:
           error($sformatf("acquire tag %0d answered BAD", tag));
       endcase
+      return acquire;
     endfunction
 
     function int lowest_allowed(hc_acquire acquire);
@@ -702,6 +710,7 @@ package hc_ref_model;
       release_entry.handle = handle[window];
       held[window] = 0;
       state[window] = WIN_RELEASING;
+      epoch[window]++;
       release_of[window] = release_entry;
       for (int h = 0; h < 2; h++) begin
         release_entry.beat_required[h] = dirty_sure[window][h];
@@ -721,12 +730,12 @@ package hc_ref_model;
       return null;
     endfunction
 
-    function void release_response(win_status_e status, int window, logic [5:0] tag, longint at_edge);
+    function hc_release release_response(win_status_e status, int window, logic [5:0] tag, longint at_edge);
       hc_release release_entry;
       release_entry = find_release(window, tag, status);
       if (release_entry == null) begin
         error($sformatf("release response for window %0d tag %0d with no release outstanding", window, tag));
-        return;
+        return release_entry;
       end
       foreach (releases[i])
         if (releases[i] == release_entry) begin
@@ -736,12 +745,12 @@ package hc_ref_model;
       if (status == STATUS_OK) begin
         if (!release_entry.ok_allowed) begin
           error($sformatf("release of window %0d by tag %0d answered OK, expected BAD", window, tag));
-          return;
+          return release_entry;
         end
         if (!release_entry.passed) begin
           if (release_of[window] != null) begin
             error($sformatf("release of window %0d answered OK twice", window));
-            return;
+            return release_entry;
           end
           pass_release(release_entry);
         end
@@ -761,6 +770,7 @@ package hc_ref_model;
         end
         if (!release_entry.window_reused) begin
           state[window] = WIN_FREE;
+          epoch[window]++;
           release_of[window] = null;
         end
       end else if (status == STATUS_BAD) begin
@@ -769,6 +779,7 @@ package hc_ref_model;
       end else begin
         error($sformatf("release of window %0d answered %s", window, status.name()));
       end
+      return release_entry;
     endfunction
 
     // A beat on pm_wr belongs to a release that passed and has that handle.

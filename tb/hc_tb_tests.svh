@@ -1,0 +1,1276 @@
+  // THROUGHPUT
+
+  task automatic test_throughput(int write_pct, int warm_cycles, int measure_cycles);
+    longint start_edge;
+    longint end_edge;
+    longint start_responses;
+    longint end_responses;
+    longint start_slots;
+    longint start_releases;
+    int fills;
+    int writebacks;
+    real length;
+    start_up();
+    packet_memory.read_delay_min = 2;
+    packet_memory.read_delay_max = 4;
+    packet_memory.write_delay_min = 2;
+    packet_memory.write_delay_max = 6;
+    packet_memory.credit_delay_min = 0;
+    packet_memory.credit_delay_max = 2;
+    churn_pool_min = 40;
+    churn_pool_max = 80;
+    churn_acquire = 1;
+    churn_release = 1;
+    threads.start_generators(GENERATE_POOL, write_pct, 100);
+    wait_cycles(warm_cycles);
+
+    // The window starts on the four-cycle grid of the commands and spans whole periods.
+    while (edge_count % 4 != 0)
+      @(posedge clk);
+    start_edge = edge_count;
+    start_responses = threads.responses;
+    start_slots = churn_slots;
+    start_releases = churn_releases;
+    wait_cycles(measure_cycles);
+    if (churn_slots - start_slots != churn_releases - start_releases)
+      $display("%0d of %0d release slots found no window ready", churn_slots - start_slots - churn_releases
+               + start_releases, churn_slots - start_slots);
+    end_edge = edge_count;
+    end_responses = threads.responses;
+
+    wind_down();
+    check_quiet();
+
+    // Fills and write-backs of the commands accepted inside the window, which all completed.
+    fills = 0;
+    writebacks = 0;
+    foreach (commands.result_accept[id]) begin
+      if (commands.result_accept[id] >= start_edge && commands.result_accept[id] < end_edge
+          && commands.result_done.exists(id) && commands.result_status[id] == STATUS_OK) begin
+        if (commands.result_release[id])
+          writebacks++;
+        else
+          fills++;
+      end
+    end
+    length = real'(end_edge - start_edge);
+    $display("write share %0d%%, %0d cycles measured, %0d reads taken and %0d write-back beats in all", write_pct,
+             end_edge - start_edge, packet_memory.reads_taken, packet_memory.writeback_beats);
+    $display("FIGURE thread_accesses_per_cycle %0.3f", real'(end_responses - start_responses) / length);
+    $display("FIGURE fill_windows_per_cycle %0.4f", real'(fills) / length);
+    $display("FIGURE writeback_windows_per_cycle %0.4f", real'(writebacks) / length);
+  endtask
+
+  // LATENCY
+
+  task automatic test_latency();
+    int window;
+    int offset;
+    int id;
+    int latency;
+    int worst;
+    logic [31:0] data;
+    start_up();
+    fill_pool(4);
+    settle();
+    worst = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        window = threads.pool[$urandom_range(0, threads.pool.size() - 1)];
+        offset = 2*b + $urandom_range(0, 1);
+
+        // Read of a word at rest, then of a word with a write pending in its bank.
+        for (int step = 0; step < 2; step++) begin
+          if (step == 1) begin
+            thread_write((p + 1) % PORTS, window, offset, random_word(), 4'($urandom_range(1, 15)));
+            wait_cycles($urandom_range(0, 2));
+          end
+          id = threads.push(p, 0, window, offset, 32'h0, 4'h0);
+          wait_thread(id);
+          latency = int'(threads.result_edge[id] - threads.result_accept[id]);
+          if (latency > worst)
+            worst = latency;
+          if (latency != 6)
+            bench_fail($sformatf("uncontended read on port %0d bank %0d took %0d cycles, expected 6", p, b, latency));
+          wait_cycles(2);
+        end
+      end
+    end
+
+    note("Back-to-back traffic on one port, checked for data only.");
+    for (int i = 0; i < 200; i++) begin
+      window = threads.pool[$urandom_range(0, threads.pool.size() - 1)];
+      id = threads.push(0, $urandom_range(0, 1), window, $urandom_range(0, 31), random_word(),
+                        4'($urandom_range(0, 15)));
+    end
+    wait_thread(id);
+    thread_read(0, window, 0, data);
+    empty_pool();
+    check_quiet();
+    $display("FIGURE read_latency_cycles %0d", worst);
+  endtask
+
+  // RING
+
+  task automatic test_ring();
+    start_up();
+    ring.valid_pct = 60;
+    wait_cycles(400);
+    ring.valid_pct = 100;
+    wait_cycles(50);
+
+    note("Minimum-length core reset in mid-stream.");
+    set_core_reset(1'b0);
+    wait_cycles(15);
+    set_core_reset(1'b1);
+    ring.valid_pct = 25;
+    wait_cycles(200);
+
+    set_csr_reset(1'b0);
+    wait_cycles(15);
+    set_csr_reset(1'b1);
+    ring.valid_pct = 90;
+    wait_cycles(200);
+
+    set_both_resets(1'b0);
+    wait_cycles(15);
+    set_both_resets(1'b1);
+    ring.valid_pct = 50;
+    wait_cycles(300);
+    if (ring.beats_checked < 500)
+      bench_fail($sformatf("only %0d ring beats checked", ring.beats_checked));
+    $display("%0d ring beats checked", ring.beats_checked);
+    $display("FIGURE ring_latency_cycles %0d", ring.max_latency);
+  endtask
+
+  // COLLISIONS
+
+  typedef struct {
+    int window;
+    int offset;
+  } word_t;
+
+  function automatic word_t word_in_bank(int bank, int window);
+    word_t word;
+    word.window = window;
+    word.offset = 2*bank + $urandom_range(0, 1);
+    return word;
+  endfunction
+
+  // Distinct pool windows, so that the words of one bank are distinct addresses.
+  function automatic void pick_windows(int count, output int windows [$]);
+    int candidate;
+    bit taken;
+    windows.delete();
+    while (windows.size() < count) begin
+      candidate = threads.pool[$urandom_range(0, threads.pool.size() - 1)];
+      taken = 0;
+      foreach (windows[i])
+        if (windows[i] == candidate)
+          taken = 1;
+      if (!taken)
+        windows.push_back(candidate);
+    end
+  endfunction
+
+  function automatic int other_port(int port);
+    return (port + 1 + $urandom_range(0, PORTS - 2)) % PORTS;
+  endfunction
+
+  function automatic void write_at(int port, word_t word, longint at_edge);
+    void'(threads.push(port, 1, word.window, word.offset, random_word(), 4'($urandom_range(1, 15)), at_edge));
+  endfunction
+
+  function automatic int read_at(int port, word_t word, longint at_edge);
+    return threads.push(port, 0, word.window, word.offset, 32'h0, 4'h0, at_edge);
+  endfunction
+
+  // Entries X and Y pending, a drain, then X and Z written in consecutive
+  // cycles from other ports; a lost write shows as stale data in the reads.
+  task automatic pending_pair_then_two(int repeats);
+    int windows [$];
+    int bank;
+    int port;
+    int gap;
+    int id;
+    word_t x;
+    word_t y;
+    word_t z;
+    longint at_edge;
+    for (int n = 0; n < repeats; n++) begin
+      pick_windows(3, windows);
+      bank = $urandom_range(0, BANKS - 1);
+      x = word_in_bank(bank, windows[0]);
+      y = word_in_bank(bank, windows[1]);
+      z = word_in_bank(bank, windows[2]);
+      gap = $urandom_range(0, 3);
+      at_edge = edge_count + 2;
+      port = $urandom_range(0, PORTS - 1);
+      write_at(port, x, at_edge);
+      port = other_port(port);
+      write_at(port, y, at_edge + 1);
+      port = other_port(port);
+      write_at(port, x, at_edge + 2 + gap);
+      port = other_port(port);
+      write_at(port, z, at_edge + 3 + gap);
+      if ($urandom_range(0, 1) == 1)
+        void'(read_at(other_port(port), y, at_edge + 3 + gap));
+      at_edge = at_edge + 4 + gap + $urandom_range(0, 12);
+      id = read_at($urandom_range(0, 7), x, at_edge);
+      id = read_at($urandom_range(0, 7), y, at_edge + $urandom_range(0, 2));
+      id = read_at($urandom_range(0, 7), z, at_edge + $urandom_range(0, 2));
+      wait_cycles($urandom_range(0, 8));
+    end
+    while (!threads.idle())
+      @(posedge clk);
+  endtask
+
+  // A read of X just ahead of a drain, then writes to Y and Z at the same bank.
+  task automatic read_before_drain(int repeats);
+    int windows [$];
+    int bank;
+    int port;
+    word_t x;
+    word_t y;
+    word_t z;
+    longint at_edge;
+    for (int n = 0; n < repeats; n++) begin
+      pick_windows(3, windows);
+      bank = $urandom_range(0, BANKS - 1);
+      x = word_in_bank(bank, windows[0]);
+      y = word_in_bank(bank, windows[1]);
+      z = word_in_bank(bank, windows[2]);
+      at_edge = edge_count + 2;
+      port = $urandom_range(0, PORTS - 1);
+      write_at(port, x, at_edge);
+      write_at(other_port(port), y, at_edge + $urandom_range(0, 1));
+      at_edge = at_edge + 2 + $urandom_range(0, 3);
+      port = $urandom_range(0, PORTS - 1);
+      void'(read_at(port, x, at_edge));
+      port = other_port(port);
+      write_at(port, y, at_edge + $urandom_range(0, 1));
+      write_at(other_port(port), z, at_edge + 1 + $urandom_range(0, 1));
+      at_edge = at_edge + 4 + $urandom_range(0, 8);
+      void'(read_at($urandom_range(0, 7), x, at_edge));
+      void'(read_at($urandom_range(0, 7), y, at_edge));
+      void'(read_at($urandom_range(0, 7), z, at_edge + 1));
+      wait_cycles($urandom_range(0, 8));
+    end
+    while (!threads.idle())
+      @(posedge clk);
+  endtask
+
+  // Random bursts from several ports at one bank with random spacing.
+  task automatic bank_bursts(int repeats);
+    int windows [$];
+    word_t words [4];
+    int bank;
+    int count;
+    longint at_edge;
+    word_t word;
+    for (int n = 0; n < repeats; n++) begin
+      pick_windows(4, windows);
+      bank = $urandom_range(0, BANKS - 1);
+      for (int i = 0; i < 4; i++)
+        words[i] = word_in_bank(bank, windows[i]);
+      // Both halves of one 64-bit word now and then.
+      if ($urandom_range(0, 3) == 0) begin
+        words[1].window = words[0].window;
+        words[1].offset = words[0].offset ^ 1;
+      end
+      count = $urandom_range(3, 8);
+      at_edge = edge_count + 2;
+      for (int i = 0; i < count; i++) begin
+        word = words[$urandom_range(0, 3)];
+        if ($urandom_range(0, 99) < 70)
+          write_at($urandom_range(0, 7), word, at_edge);
+        else
+          void'(read_at($urandom_range(0, 7), word, at_edge));
+        at_edge = at_edge + $urandom_range(0, 2);
+      end
+      at_edge = at_edge + $urandom_range(0, 10);
+      for (int i = 0; i < 4; i++)
+        void'(read_at($urandom_range(0, 7), words[i], at_edge + $urandom_range(0, 3)));
+      wait_cycles($urandom_range(0, 6));
+    end
+    while (!threads.idle())
+      @(posedge clk);
+  endtask
+
+  // Offsets 6 and 7 of one window share the 64-bit word of bank 3.
+  task automatic same_word_halves(int repeats);
+    int window;
+    int bank;
+    int port;
+    longint at_edge;
+    word_t low;
+    word_t high;
+    for (int n = 0; n < repeats; n++) begin
+      window = threads.pool[$urandom_range(0, threads.pool.size() - 1)];
+      bank = n == 0 ? 3 : $urandom_range(0, BANKS - 1);
+      low.window = window;
+      low.offset = 2*bank;
+      high.window = window;
+      high.offset = 2*bank + 1;
+      at_edge = edge_count + 2;
+      port = $urandom_range(0, PORTS - 1);
+      write_at(port, low, at_edge);
+      case (n % 3)
+        0: write_at(port, high, at_edge + 1);
+        1: write_at(other_port(port), high, at_edge);
+        default: write_at(other_port(port), high, at_edge + 1);
+      endcase
+      void'(read_at($urandom_range(0, 7), low, at_edge + 2 + $urandom_range(0, 3)));
+      void'(read_at($urandom_range(0, 7), high, at_edge + 2 + $urandom_range(0, 3)));
+      wait_cycles($urandom_range(0, 4));
+    end
+    while (!threads.idle())
+      @(posedge clk);
+  endtask
+
+  // Three writes from three ports to bank 5 in consecutive slots, and in one cycle.
+  task automatic three_writers(int repeats);
+    int windows [$];
+    int port;
+    longint at_edge;
+    for (int n = 0; n < repeats; n++) begin
+      pick_windows(3, windows);
+      at_edge = edge_count + 2;
+      port = $urandom_range(0, PORTS - 1);
+      for (int i = 0; i < 3; i++) begin
+        write_at((port + i) % PORTS, word_in_bank(5, windows[i]), n % 2 == 0 ? at_edge + i : at_edge);
+      end
+      for (int i = 0; i < 3; i++)
+        void'(read_at($urandom_range(0, 7), word_in_bank(5, windows[i]), at_edge + 4 + i));
+      wait_cycles($urandom_range(2, 6));
+    end
+    while (!threads.idle())
+      @(posedge clk);
+  endtask
+
+  // Every port at one word in the same cycle, writes and reads mixed.
+  task automatic one_word_all_ports(int repeats);
+    word_t word;
+    longint at_edge;
+    for (int n = 0; n < repeats; n++) begin
+      word.window = threads.pool[$urandom_range(0, threads.pool.size() - 1)];
+      word.offset = $urandom_range(0, 31);
+      at_edge = edge_count + 2;
+      for (int p = 0; p < PORTS; p++) begin
+        if (n % 2 == 0 || $urandom_range(0, 1) == 1)
+          void'(threads.push(p, 1, word.window, word.offset, random_word(), 4'($urandom_range(0, 15)), at_edge));
+        else
+          void'(read_at(p, word, at_edge));
+      end
+      for (int p = 0; p < PORTS; p++)
+        void'(read_at(p, word, at_edge + 1));
+      wait_cycles($urandom_range(4, 12));
+    end
+    while (!threads.idle())
+      @(posedge clk);
+  endtask
+
+  // One port writes the word of the oldest pending entry every cycle while
+  // another port's write waits for an entry; the waiting write is bounded.
+  task automatic oldest_entry_hog(int repeats);
+    int windows [$];
+    int bank;
+    int id;
+    int latency;
+    word_t x;
+    word_t y;
+    word_t z;
+    longint at_edge;
+    for (int n = 0; n < repeats; n++) begin
+      pick_windows(3, windows);
+      bank = $urandom_range(0, BANKS - 1);
+      x = word_in_bank(bank, windows[0]);
+      y = word_in_bank(bank, windows[1]);
+      z = word_in_bank(bank, windows[2]);
+      at_edge = edge_count + 2;
+      write_at(1, x, at_edge);
+      write_at(2, y, at_edge + 1);
+      for (int i = 0; i < 80; i++)
+        write_at(0, x, at_edge + 2 + i);
+      id = threads.push(3, 1, z.window, z.offset, random_word(), 4'hf, at_edge + 3);
+      wait_thread(id);
+      latency = int'(threads.result_edge[id] - threads.result_accept[id]);
+      if (latency > 64)
+        bench_fail($sformatf("write to bank %0d waited %0d cycles behind a port writing the oldest entry", bank,
+                             latency));
+      while (!threads.idle())
+        @(posedge clk);
+      void'(read_at(4, x, 0));
+      void'(read_at(5, y, 0));
+      void'(read_at(6, z, 0));
+      while (!threads.idle())
+        @(posedge clk);
+    end
+  endtask
+
+  // A stale write to a free window waits in its bank while readers keep the
+  // bank busy, the window is acquired and filled, then the bank goes idle.
+  // The new packet must not see the old write.
+  task automatic stale_write_then_fill(int repeats);
+    int target;
+    int other;
+    int bank;
+    int half;
+    int id;
+    int acquire_id;
+    logic [5:0] tag;
+    win_status_e status;
+    for (int n = 0; n < repeats; n++) begin
+      target = threads.pool[$urandom_range(0, 7)];
+      threads.pool_remove(target);
+      release_window(target, commands.window_tag[target], status);
+      expect_status("release before the stale write", status, STATUS_OK);
+      other = threads.pool[$urandom_range(0, threads.pool.size() - 1)];
+      bank = $urandom_range(0, BANKS - 1);
+      half = bank / 8;
+
+      threads.generate_mode = GENERATE_HOT;
+      threads.hot_window.delete();
+      threads.hot_offset.delete();
+      foreach (threads.pool[i])
+        if (threads.pool[i] != target)
+          threads.hot_window.push_back(threads.pool[i]);
+      threads.hot_offset.push_back(2*bank);
+      threads.hot_offset.push_back(2*bank + 1);
+      threads.write_pct = 0;
+      threads.offer_pct = 100;
+      for (int p = 1; p < PORTS; p++)
+        threads.generate_enable[p] = 1;
+      wait_cycles(4);
+
+      id = threads.push(0, 1, target, 2*bank + $urandom_range(0, 1), random_word(), 4'hf);
+      id = threads.push(0, 1, other, 2*bank + $urandom_range(0, 1), random_word(), 4'hf);
+      wait_thread(id);
+      tag = commands.fresh_tag();
+      acquire_id = commands.push_acquire(next_handle(), tag);
+      while (!(window_table.acquire_of[target] != null && window_table.acquire_of[target].landed[half])
+             && !commands.result_done.exists(acquire_id))
+        @(posedge clk);
+      wait_cycles($urandom_range(0, 6));
+      threads.stop_generators();
+      wait_command(acquire_id);
+      if (commands.result_window[acquire_id] != target)
+        bench_fail($sformatf("acquire took window %0d, window %0d was the lowest free",
+                             commands.result_window[acquire_id], target));
+      while (!threads.idle())
+        @(posedge clk);
+      take_new_windows();
+      read_window(target);
+    end
+  endtask
+
+  task automatic test_collide();
+    start_up();
+    fill_pool(16);
+    settle();
+    pending_pair_then_two(150);
+    read_before_drain(120);
+    three_writers(40);
+    same_word_halves(60);
+    one_word_all_ports(40);
+    bank_bursts(200);
+    oldest_entry_hog(4);
+    stale_write_then_fill(6);
+
+    note("Random traffic on a few words of two banks.");
+    threads.hot_window.delete();
+    threads.hot_offset.delete();
+    for (int i = 0; i < 3; i++)
+      threads.hot_window.push_back(threads.pool[i]);
+    for (int i = 0; i < 3; i++) begin
+      threads.hot_offset.push_back(2*7 + i % 2);
+      threads.hot_offset.push_back(2*12 + i % 2);
+    end
+    threads.start_generators(GENERATE_HOT, 60, 70);
+    wait_cycles(1500);
+    threads.stop_generators();
+    settle();
+    for (int i = 0; i < 3; i++)
+      read_window(threads.pool[i]);
+    empty_pool();
+    check_quiet();
+  endtask
+
+  // ERROR CORRECTION
+
+  task automatic acquire_and_check(logic [23:0] handle, win_status_e expected, output int window);
+    win_status_e status;
+    acquire_window(handle, commands.fresh_tag(), status, window);
+    expect_status($sformatf("acquire of handle %h", handle), status, expected);
+    if (status == STATUS_OK)
+      read_window(window);
+  endtask
+
+  task automatic release_clean(int window);
+    win_status_e status;
+    release_window(window, commands.window_tag[window], status);
+    expect_status($sformatf("release of window %0d", window), status, STATUS_OK);
+  endtask
+
+  function automatic hc_acquire acquire_with_handle(logic [23:0] handle);
+    foreach (window_table.acquires[i])
+      if (window_table.acquires[i].handle == handle)
+        return window_table.acquires[i];
+    return null;
+  endfunction
+
+  // One half fails every landing while the other is re-read slowly, and an
+  // acquire comes in behind it; the second packet's data must be its own.
+  task automatic exhaust_half(int failing_half, int behind_delay);
+    logic [23:0] first_handle;
+    logic [23:0] second_handle;
+    hc_acquire first;
+    int first_id;
+    int second_id;
+    int other_half;
+    other_half = 1 - failing_half;
+    first_handle = next_handle();
+    second_handle = next_handle();
+    for (int i = 0; i < 4; i++)
+      packet_memory.add_plan(first_handle, failing_half, INJECT_DOUBLE_ALL);
+    for (int i = 0; i < 3; i++)
+      packet_memory.add_plan(first_handle, other_half, INJECT_DOUBLE);
+    packet_memory.extra_delay[hc_packet_memory::key_of(first_handle, other_half)] = 12;
+    first_id = commands.push_acquire(first_handle, commands.fresh_tag());
+    first = null;
+    while (first == null || !first.exhausted) begin
+      @(posedge clk);
+      first = acquire_with_handle(first_handle);
+      if (commands.result_done.exists(first_id))
+        break;
+    end
+    wait_cycles(behind_delay);
+    second_id = commands.push_acquire(second_handle, commands.fresh_tag());
+    wait_command(first_id);
+    wait_command(second_id);
+    expect_status("acquire with a half past its re-reads", commands.result_status[first_id], STATUS_ERROR);
+    expect_status("acquire behind a failed one", commands.result_status[second_id], STATUS_OK);
+    take_new_windows();
+    read_window(commands.result_window[second_id]);
+    threads.pool_remove(commands.result_window[second_id]);
+    release_clean(commands.result_window[second_id]);
+    packet_memory.extra_delay.delete();
+  endtask
+
+  task automatic test_ecc();
+    logic [23:0] handle;
+    int window;
+    int ids [$];
+    inject_e kinds [3];
+    start_up();
+    check_quiet();
+    kinds[0] = INJECT_SINGLE;
+    kinds[1] = INJECT_SINGLES;
+    kinds[2] = INJECT_SINGLES_ALL;
+
+    note("Single-bit errors in data and check bits");
+    for (int i = 0; i < 12; i++) begin
+      handle = next_handle();
+      packet_memory.add_plan(handle, 0, kinds[i % 3]);
+      packet_memory.add_plan(handle, 1, kinds[(i + 1) % 3]);
+      acquire_and_check(handle, STATUS_OK, window);
+      release_clean(window);
+    end
+    check_quiet();
+
+    note("Double-bit errors within the re-read limit");
+    for (int i = 0; i < 6; i++) begin
+      handle = next_handle();
+      for (int r = 0; r < i % 4; r++)
+        packet_memory.add_plan(handle, 0, INJECT_DOUBLE);
+      for (int r = 0; r < 3 - i % 4; r++)
+        packet_memory.add_plan(handle, 1, r % 2 == 0 ? INJECT_DOUBLE_ALL : INJECT_DOUBLE);
+      packet_memory.add_plan(handle, 0, INJECT_SINGLES);
+      acquire_and_check(handle, STATUS_OK, window);
+      write_window(window);
+      release_clean(window);
+    end
+    check_quiet();
+
+    note("Re-reads exhausted on either half with an acquire queued behind");
+    for (int i = 0; i < 8; i++)
+      exhaust_half(i % 2, i / 2 * 3);
+    check_quiet();
+
+    note("Limits 0, 1 and 15");
+    set_reread_limit(0);
+    handle = next_handle();
+    packet_memory.add_plan(handle, 1, INJECT_DOUBLE);
+    acquire_and_check(handle, STATUS_ERROR, window);
+    set_reread_limit(1);
+    handle = next_handle();
+    packet_memory.add_plan(handle, 0, INJECT_DOUBLE);
+    packet_memory.add_plan(handle, 1, INJECT_DOUBLE);
+    acquire_and_check(handle, STATUS_OK, window);
+    release_clean(window);
+    handle = next_handle();
+    packet_memory.add_plan(handle, 0, INJECT_DOUBLE);
+    packet_memory.add_plan(handle, 0, INJECT_DOUBLE);
+    acquire_and_check(handle, STATUS_ERROR, window);
+    set_reread_limit(15);
+    handle = next_handle();
+    for (int r = 0; r < 15; r++)
+      packet_memory.add_plan(handle, r % 2, INJECT_DOUBLE);
+    acquire_and_check(handle, STATUS_OK, window);
+    release_clean(window);
+    check_quiet();
+
+    note("Corrected count wraps");
+    set_reread_limit(3);
+    while (!counters.overflow[0] || counters.corrected < 8) begin
+      handle = next_handle();
+      packet_memory.add_plan(handle, 0, INJECT_SINGLES_ALL);
+      packet_memory.add_plan(handle, 1, INJECT_SINGLES_ALL);
+      ids.push_back(commands.push_acquire(handle, commands.fresh_tag()));
+      wait_command(ids[$]);
+      release_clean(commands.result_window[ids[$]]);
+    end
+    check_quiet();
+    csr_write(REG_CONTROL, 32'h0000_0203);
+    check_quiet();
+    csr_write(REG_CONTROL, 32'h0000_0103);
+    check_quiet();
+    csr_write(REG_OVERFLOW, 32'h0000_0001, 4'he);
+    check_quiet();
+    csr_write(REG_OVERFLOW, 32'h0000_0002, 4'h1);
+    check_quiet();
+    csr_write(REG_OVERFLOW, 32'h0000_0001, 4'h1);
+    check_quiet();
+    csr_write(REG_CORRECTED, 32'h0, 4'he);
+    check_quiet();
+    csr_write(REG_CORRECTED, 32'hffff_ffff, 4'h1);
+    check_quiet();
+
+    note("Uncorrected count wraps, eight failing acquires at a time");
+    csr_write(REG_CONTROL, 32'h0000_030f);
+    while (!counters.overflow[1] || counters.uncorrected < 4) begin
+      ids.delete();
+      for (int i = 0; i < 8; i++) begin
+        handle = next_handle();
+        for (int r = 0; r < 16; r++) begin
+          packet_memory.add_plan(handle, 0, INJECT_DOUBLE_ALL);
+          packet_memory.add_plan(handle, 1, INJECT_DOUBLE);
+        end
+        ids.push_back(commands.push_acquire(handle, commands.fresh_tag()));
+      end
+      foreach (ids[i]) begin
+        wait_command(ids[i]);
+        expect_status("acquire with every landing failed", commands.result_status[ids[i]], STATUS_ERROR);
+      end
+      packet_memory.plan.delete();
+    end
+    check_quiet();
+    csr_write(REG_UNCORRECTED, 32'h0, 4'h1);
+    check_quiet();
+    csr_write(REG_OVERFLOW, 32'h0000_0003, 4'h1);
+    check_quiet();
+
+    note("Random errors under thread traffic");
+    set_reread_limit(3);
+    packet_memory.single_pct = 20;
+    packet_memory.double_pct = 4;
+    churn_pool_min = 8;
+    churn_pool_max = 24;
+    churn_acquire = 1;
+    churn_release = 1;
+    threads.start_generators(GENERATE_POOL, 50, 60);
+    wait_cycles(1500);
+    wind_down();
+    packet_memory.single_pct = 0;
+    packet_memory.double_pct = 0;
+    check_quiet();
+  endtask
+
+  // REGISTER PORT
+
+  task automatic test_csr();
+    logic [31:0] data;
+    int ids [$];
+    int window;
+    win_status_e status;
+    write_order_e order;
+    start_up();
+    check_quiet();
+    csr_expect(REG_ID);
+
+    note("Unmapped addresses, and address bits 1:0");
+    for (int a = 8'h18; a < 256; a += 4) begin
+      csr_read(8'(a + $urandom_range(0, 3)), data);
+      csr_write(8'(a), random_word(), 4'($urandom_range(0, 15)), write_order_e'($urandom_range(0, 2)),
+                $urandom_range(0, 2), $urandom_range(0, 2));
+    end
+    for (int a = 0; a < 24; a++)
+      csr_read(8'(a), data, $urandom_range(0, 3));
+    check_quiet();
+
+    note("Strobes and write orders on CONTROL");
+    for (int s = 0; s < 16; s++) begin
+      order = write_order_e'(s % 3);
+      csr_write(REG_CONTROL, random_word(), 4'(s), order, $urandom_range(0, 3), $urandom_range(0, 3));
+      csr_read(REG_CONTROL, data, $urandom_range(0, 2));
+    end
+
+    note("Read-only registers ignore writes");
+    csr_write(REG_ID, random_word());
+    csr_write(REG_STATUS, random_word());
+    csr_write(REG_CONTROL + 2, 32'h0000_0303, 4'hf);
+    check_quiet();
+
+    note("Reads and writes in progress together");
+    for (int i = 0; i < 40; i++) begin
+      if ($urandom_range(0, 1) == 1)
+        ids.push_back(csr.push_write(REG_CONTROL, random_word(), 4'($urandom_range(0, 15)),
+                                     write_order_e'($urandom_range(0, 2)), $urandom_range(0, 3),
+                                     $urandom_range(0, 4)));
+      ids.push_back(csr.push_read(8'($urandom_range(0, 63) * 4), $urandom_range(0, 4)));
+    end
+    foreach (ids[i])
+      wait_csr(ids[i]);
+    ids.delete();
+
+    note("The next transfer is offered before the response is taken");
+    csr.eager = 1;
+    for (int i = 0; i < 6; i++) begin
+      ids.push_back(csr.push_write(REG_CONTROL, random_word(), 4'hf, ORDER_TOGETHER, 0, 3));
+      ids.push_back(csr.push_read(REG_CONTROL, 3));
+      ids.push_back(csr.push_read(REG_ID, 2));
+    end
+    foreach (ids[i])
+      wait_csr(ids[i]);
+    ids.delete();
+    csr.eager = 0;
+    csr_write(REG_CONTROL, 32'h0000_0303);
+    check_quiet();
+
+    // STATUS with read credits held by packet memory
+    packet_memory.hold_read_credits = 1;
+    fill_pool(3);
+    wait_cycles(30);
+    csr_expect(REG_STATUS);
+    packet_memory.hold_read_credits = 0;
+    wait_cycles(30);
+    csr_expect(REG_STATUS);
+
+    // STATUS with write credits held and releases waiting
+    packet_memory.hold_writes = 1;
+    for (int i = 0; i < 2; i++) begin
+      window = threads.pool.pop_front();
+      write_window(window);
+      ids.push_back(commands.push_release(window, commands.window_tag[window]));
+    end
+    wait_cycles(40);
+    csr_expect(REG_STATUS);
+    packet_memory.hold_writes = 0;
+    foreach (ids[i])
+      wait_command(ids[i]);
+    ids.delete();
+    empty_pool();
+    check_quiet();
+  endtask
+
+  // WINDOW COMMANDS
+
+  task automatic test_window();
+    win_status_e status;
+    int window;
+    int windows [$];
+    int ids [$];
+    int target;
+    int id;
+    int first_id;
+    int second_id;
+    logic [23:0] handle;
+    logic [5:0] tag;
+    logic [5:0] other_tag;
+    longint responses_before;
+    start_up();
+
+    note("Releases of windows nobody holds");
+    release_window(0, 6'd63, status);
+    expect_status("release of free window 0 by tag 63", status, STATUS_BAD);
+    release_window(255, 6'd63, status);
+    expect_status("release of free window 255 by tag 63", status, STATUS_BAD);
+    release_window(128, 6'd0, status);
+    expect_status("release of free window 128", status, STATUS_BAD);
+
+    note("Every window taken, then FULL");
+    packet_memory.read_delay_min = 0;
+    packet_memory.read_delay_max = 2;
+    fill_pool(256);
+    acquire_window(next_handle(), commands.fresh_tag(), status, window);
+    expect_status("acquire with every window taken", status, STATUS_FULL);
+    check_quiet();
+    target = threads.pool[$urandom_range(0, 255)];
+    release_window(target, commands.window_tag[target] ^ 6'd1, status);
+    expect_status("release by another thread", status, STATUS_BAD);
+    threads.pool_remove(target);
+    release_clean(target);
+    acquire_window(next_handle(), commands.fresh_tag(), status, window);
+    expect_status("acquire after one release", status, STATUS_OK);
+    if (window != target)
+      bench_fail($sformatf("acquire took window %0d, only window %0d was free", window, target));
+    take_new_windows();
+
+    note("Release everything, some halves dirty, some clean");
+    threads.start_generators(GENERATE_POOL, 30, 20);
+    wait_cycles(300);
+    threads.stop_generators();
+    settle();
+    empty_pool(40);
+    check_quiet();
+    packet_memory.read_delay_min = 1;
+    packet_memory.read_delay_max = 4;
+    fill_pool(6);
+
+    note("Repeated release in close succession, then another thread acquires the window");
+    for (int gap = 0; gap < 5; gap++) begin
+      tag = commands.fresh_tag();
+      acquire_window(next_handle(), tag, status, target);
+      take_new_windows();
+      write_window(target);
+      threads.pool_remove(target);
+      first_id = commands.push_release(target, tag, edge_count + 2);
+      second_id = commands.push_release(target, tag, edge_count + 3 + gap);
+      wait_command(first_id);
+      wait_command(second_id);
+      expect_status("first release", commands.result_status[first_id], STATUS_OK);
+      expect_status("repeated release", commands.result_status[second_id], STATUS_BAD);
+      other_tag = commands.fresh_tag();
+      acquire_window(next_handle(), other_tag, status, window);
+      expect_status("acquire after a repeated release", status, STATUS_OK);
+      if (window != target)
+        bench_fail($sformatf("acquire took window %0d, window %0d was the lowest free", window, target));
+      take_new_windows();
+      read_window(window);
+    end
+
+    note("Release while the window is filling");
+    for (int i = 0; i < 3; i++) begin
+      handle = next_handle();
+      tag = commands.fresh_tag();
+      packet_memory.extra_delay[hc_packet_memory::key_of(handle, 1)] = 30;
+      id = commands.push_acquire(handle, tag);
+      while (!(acquire_with_handle(handle) != null && acquire_with_handle(handle).resolved))
+        @(posedge clk);
+      target = acquire_with_handle(handle).window;
+      wait_cycles($urandom_range(0, 10));
+      release_window(target, tag, status);
+      expect_status("release while filling", status, STATUS_BAD);
+      wait_command(id);
+      expect_status("acquire that was released while filling", commands.result_status[id], STATUS_OK);
+      take_new_windows();
+      read_window(target);
+      threads.pool_remove(target);
+      release_clean(target);
+      acquire_window(next_handle(), commands.fresh_tag(), status, window);
+      if (window != target)
+        bench_fail($sformatf("acquire took window %0d, window %0d was the lowest free", window, target));
+      take_new_windows();
+      read_window(window);
+      packet_memory.extra_delay.delete();
+    end
+
+    note("Release while the write-back waits for credits");
+    packet_memory.hold_writes = 1;
+    target = threads.pool.pop_front();
+    write_window(target);
+    first_id = commands.push_release(target, commands.window_tag[target]);
+    wait_cycles(20);
+    release_window(target, commands.window_tag[target], status);
+    expect_status("release during a write-back", status, STATUS_BAD);
+    packet_memory.hold_writes = 0;
+    wait_command(first_id);
+    expect_status("release held by its credits", commands.result_status[first_id], STATUS_OK);
+
+    note("Released data must reach the next fill of the handle");
+    packet_memory.write_delay_min = 30;
+    packet_memory.write_delay_max = 60;
+    packet_memory.read_delay_min = 0;
+    packet_memory.read_delay_max = 1;
+    for (int i = 0; i < 6; i++) begin
+      handle = next_handle();
+      acquire_window(handle, commands.fresh_tag(), status, target);
+      take_new_windows();
+      threads.pool_remove(target);
+      write_window(target);
+      release_clean(target);
+      acquire_window(handle, commands.fresh_tag(), status, window);
+      expect_status("acquire after the release of its handle", status, STATUS_OK);
+      take_new_windows();
+      read_window(window);
+    end
+    packet_memory.write_delay_min = 1;
+    packet_memory.write_delay_max = 6;
+    packet_memory.read_delay_min = 1;
+    packet_memory.read_delay_max = 4;
+
+    note("Two acquires of one handle");
+    handle = next_handle();
+    first_id = commands.push_acquire(handle, commands.fresh_tag());
+    second_id = commands.push_acquire(handle, commands.fresh_tag());
+    wait_command(first_id);
+    wait_command(second_id);
+    take_new_windows();
+    read_window(commands.result_window[first_id]);
+    read_window(commands.result_window[second_id]);
+    if (commands.result_window[first_id] == commands.result_window[second_id])
+      bench_fail("two acquires of one handle got the same window");
+    empty_pool(100);
+    acquire_window(handle, commands.fresh_tag(), status, window);
+    take_new_windows();
+    read_window(window);
+    check_quiet();
+
+    note("No read credit: fills wait, threads go on");
+    fill_pool(8);
+    packet_memory.hold_reads = 1;
+    packet_memory.hold_read_credits = 1;
+    for (int i = 0; i < 11; i++)
+      ids.push_back(commands.push_acquire(next_handle(), commands.fresh_tag()));
+    threads.start_generators(GENERATE_POOL, 50, 100);
+    wait_cycles(40);
+    responses_before = threads.responses;
+    wait_cycles(100);
+    if (threads.responses - responses_before < 100)
+      bench_fail($sformatf("only %0d thread responses in 100 cycles with fills waiting for credits",
+                           threads.responses - responses_before));
+    if (packet_memory.reads.size() != 16)
+      bench_fail($sformatf("%0d fill reads sent with 16 read credits", packet_memory.reads.size()));
+    packet_memory.hold_reads = 0;
+    packet_memory.hold_read_credits = 0;
+    foreach (ids[i])
+      wait_command(ids[i]);
+    ids.delete();
+    threads.stop_generators();
+    settle();
+    take_new_windows();
+
+    note("No write credit: write-backs wait, threads go on");
+    packet_memory.hold_writes = 1;
+    windows = threads.pool;
+    for (int i = 0; i < 9; i++) begin
+      window = threads.pool.pop_front();
+      void'(threads.push(i % PORTS, 1, window, $urandom_range(0, 15), random_word(), 4'hf));
+      void'(threads.push((i + 1) % PORTS, 1, window, $urandom_range(16, 31), random_word(), 4'hf));
+      while (threads.window_busy[window] != 0)
+        @(posedge clk);
+      ids.push_back(commands.push_release(window, commands.window_tag[window]));
+    end
+    threads.start_generators(GENERATE_POOL, 50, 100);
+    wait_cycles(40);
+    responses_before = threads.responses;
+    wait_cycles(100);
+    if (threads.responses - responses_before < 100)
+      bench_fail($sformatf("only %0d thread responses in 100 cycles with write-backs waiting for credits",
+                           threads.responses - responses_before));
+    if (packet_memory.writes.size() != 16)
+      bench_fail($sformatf("%0d write-back beats sent with 16 write credits", packet_memory.writes.size()));
+    packet_memory.hold_writes = 0;
+    foreach (ids[i])
+      wait_command(ids[i]);
+    ids.delete();
+    threads.stop_generators();
+    settle();
+
+    note("Accesses to windows that are free or filling change no other window");
+    packet_memory.extra_delay.delete();
+    for (int i = 0; i < 200; i++) begin
+      window = $urandom_range(0, 255);
+      id = threads.push($urandom_range(0, 7), $urandom_range(0, 1), window, $urandom_range(0, 31), random_word(),
+                        4'($urandom_range(0, 15)));
+      if (i % 20 == 0)
+        ids.push_back(commands.push_acquire(next_handle(), commands.fresh_tag()));
+    end
+    foreach (ids[i])
+      wait_command(ids[i]);
+    ids.delete();
+    settle();
+    take_new_windows();
+    foreach (threads.pool[i])
+      read_window(threads.pool[i]);
+    empty_pool();
+    check_quiet();
+  endtask
+
+  // RESETS
+
+  task automatic random_traffic(int pool_min, int pool_max);
+    packet_memory.read_delay_min = 0;
+    packet_memory.read_delay_max = 6;
+    packet_memory.write_delay_min = 0;
+    packet_memory.write_delay_max = 10;
+    packet_memory.credit_delay_min = 0;
+    packet_memory.credit_delay_max = 4;
+    churn_pool_min = pool_min;
+    churn_pool_max = pool_max;
+    churn_acquire = 1;
+    churn_release = 1;
+    threads.start_generators(GENERATE_POOL, $urandom_range(20, 80), $urandom_range(40, 100));
+  endtask
+
+  // A request on every port and an acquire offered while the core is in
+  // reset, so that each is taken in the first cycle in which ready is high.
+  // Called at least six cycles after rst_core_n fell, when ready is low.
+  task automatic offer_during_reset(output int acquire_id);
+    if (edge_count < core_fall + 6)
+      wait_cycles(int'(core_fall + 6 - edge_count));
+    threads.flush_queues();
+    commands.flush_queue();
+    for (int p = 0; p < PORTS; p++)
+      void'(threads.push(p, $urandom_range(0, 1), $urandom_range(0, 255), $urandom_range(0, 31), random_word(),
+                         4'($urandom_range(0, 15))));
+    acquire_id = commands.push_acquire(next_handle(), commands.fresh_tag());
+  endtask
+
+  task automatic check_first_acquire(int acquire_id);
+    wait_command(acquire_id);
+    expect_status("first acquire after a core reset", commands.result_status[acquire_id], STATUS_OK);
+    if (commands.result_window[acquire_id] != 0)
+      bench_fail($sformatf("first acquire after a core reset took window %0d, expected 0",
+                           commands.result_window[acquire_id]));
+  endtask
+
+  task automatic test_reset_core();
+    int acquire_id;
+    int read_id;
+    int length;
+    logic [31:0] control;
+    win_status_e status;
+    start_up();
+    control = 32'h0000_0102;
+    csr_write(REG_CONTROL, control);
+    packet_memory.single_pct = 10;
+    for (int n = 0; n < 8; n++) begin
+      random_traffic(4, 20);
+      wait_cycles($urandom_range(60, 400));
+
+      // A register read taken just before the reset completes normally.
+      read_id = csr.push_read(n % 2 == 0 ? REG_ID : REG_CONTROL, $urandom_range(0, 6));
+      wait_cycles($urandom_range(0, 3));
+      set_core_reset(1'b0);
+      churn_stop();
+      length = n < 4 ? 16 : $urandom_range(16, 40);
+      offer_during_reset(acquire_id);
+      void'(csr.push_read(REG_CONTROL));
+      wait_cycles(length - 7);
+      set_core_reset(1'b1);
+      wait_csr(read_id);
+      if (!csr.result_done.exists(read_id))
+        bench_fail("register read taken before the core reset did not complete");
+      check_first_acquire(acquire_id);
+      take_new_windows();
+      release_window(5, 6'd63, status);
+      expect_status("release of a window freed by the core reset", status, STATUS_BAD);
+      settle();
+      foreach (threads.pool[i])
+        read_window(threads.pool[i]);
+      empty_pool();
+      packet_memory.single_pct = 0;
+      check_quiet();
+      packet_memory.single_pct = 10;
+    end
+    packet_memory.single_pct = 0;
+
+    note("Core reset in each cycle of a register read");
+    for (int k = 0; k < 12; k++) begin
+      read_id = csr.push_read(k % 2 == 0 ? REG_UNCORRECTED : REG_STATUS, k % 3);
+      wait_cycles(k);
+      set_core_reset(1'b0);
+      wait_cycles(15);
+      set_core_reset(1'b1);
+      wait_csr(read_id);
+      if (!csr.result_done.exists(read_id))
+        bench_fail($sformatf("register read offered %0d cycles before a core reset did not complete", k));
+    end
+    check_quiet();
+  endtask
+
+  // Release the register reset once at each core-cycle offset from csr_clk,
+  // with a transfer offered from the first cycle after it.
+  task automatic test_reset_csr();
+    int ids [$];
+    int id;
+    int phase_offset;
+    longint responses_before;
+    logic [31:0] data;
+    start_up();
+    packet_memory.single_pct = 30;
+    random_traffic(8, 24);
+    wait_cycles(300);
+    for (int n = 0; n < 8; n++) begin
+      csr_write(REG_CONTROL, {22'h0, 2'($urandom_range(0, 3)), 4'h0, 4'($urandom_range(1, 6))});
+      ids.push_back(csr.push_write(REG_CONTROL, random_word(), 4'hf, ORDER_TOGETHER, 0, 8));
+      ids.push_back(csr.push_read(REG_STATUS, 8));
+      wait_cycles($urandom_range(0, 12));
+      set_csr_reset(1'b0);
+      responses_before = threads.responses;
+      wait_cycles(15);
+      phase_offset = n % 2;
+      while ((edge_count - last_toggle) % 2 != phase_offset)
+        @(posedge clk);
+      set_csr_reset(1'b1);
+      if (threads.responses == responses_before)
+        bench_fail("thread traffic stopped during the register reset");
+      id = csr.push_read(REG_CONTROL);
+      ids.push_back(csr.push_write(REG_CORRECTED, 32'h0, 4'h0));
+      wait_csr(id);
+      if (csr.result_data[id] != CONTROL_RESET)
+        bench_fail($sformatf("CONTROL reads %h after the register reset, expected %h", csr.result_data[id],
+                             CONTROL_RESET));
+      foreach (ids[i])
+        wait_csr(ids[i]);
+      ids.delete();
+      wait_cycles($urandom_range(20, 80));
+    end
+    wind_down();
+    packet_memory.single_pct = 0;
+    check_quiet();
+
+    note("Register reset in each cycle of a write");
+    for (int k = 0; k < 12; k++) begin
+      id = csr.push_write(REG_CONTROL, 32'h0000_0001 + k, 4'hf, write_order_e'(k % 3), k % 2, k % 3);
+      wait_cycles(k);
+      set_csr_reset(1'b0);
+      wait_cycles(15);
+      set_csr_reset(1'b1);
+      csr_read(REG_CONTROL, data);
+      if (data != CONTROL_RESET)
+        bench_fail($sformatf("CONTROL reads %h after a register reset in cycle %0d of a write", data, k));
+    end
+    check_quiet();
+
+    note("Reset at its minimum length while idle, then every register");
+    for (int n = 0; n < 4; n++) begin
+      set_csr_reset(1'b0);
+      wait_cycles(15);
+      while ((edge_count - last_toggle) % 2 != n % 2)
+        @(posedge clk);
+      set_csr_reset(1'b1);
+      csr_read(REG_CONTROL, data);
+      check_quiet();
+    end
+  endtask
+
+  task automatic test_reset_both();
+    int acquire_id;
+    int first;
+    int overlap;
+    int lead;
+    win_status_e status;
+    start_up();
+    for (int n = 0; n < 8; n++) begin
+      csr_write(REG_CONTROL, 32'h0000_0105);
+      random_traffic(4, 20);
+      packet_memory.single_pct = 10;
+      wait_cycles($urandom_range(50, 300));
+      churn_stop();
+      lead = $urandom_range(0, 6);
+      overlap = n < 2 ? 16 : $urandom_range(16, 24);
+      case (n % 4)
+        // Together, at their minimum length
+        0: begin
+          set_both_resets(1'b0);
+          offer_during_reset(acquire_id);
+          wait_cycles(overlap - 7);
+          set_both_resets(1'b1);
+        end
+        // Core first, register reset inside it
+        1: begin
+          set_core_reset(1'b0);
+          wait_cycles(lead);
+          set_csr_reset(1'b0);
+          offer_during_reset(acquire_id);
+          wait_until_edge(csr_fall + overlap - 1);
+          set_core_reset(1'b1);
+          wait_cycles($urandom_range(0, 5));
+          set_csr_reset(1'b1);
+        end
+        // Register reset first, core released first
+        2: begin
+          set_csr_reset(1'b0);
+          wait_cycles(lead);
+          set_core_reset(1'b0);
+          offer_during_reset(acquire_id);
+          wait_until_edge(core_fall + overlap - 1);
+          set_core_reset(1'b1);
+          wait_cycles($urandom_range(0, 5));
+          set_csr_reset(1'b1);
+        end
+        // One after the other, without overlap
+        default: begin
+          set_core_reset(1'b0);
+          offer_during_reset(acquire_id);
+          wait_cycles(9);
+          set_core_reset(1'b1);
+          wait_cycles($urandom_range(2, 6));
+          set_csr_reset(1'b0);
+          wait_cycles(15);
+          set_csr_reset(1'b1);
+        end
+      endcase
+      packet_memory.single_pct = 0;
+
+      note("The master waits for csr_phase to toggle before its first transfer.");
+      first = csr.push_read(REG_CONTROL);
+      wait_csr(first);
+      if (csr.result_data[first] != CONTROL_RESET)
+        bench_fail($sformatf("CONTROL reads %h after both resets, expected %h", csr.result_data[first], CONTROL_RESET));
+      check_first_acquire(acquire_id);
+      take_new_windows();
+      release_window(3, 6'd63, status);
+      expect_status("release by tag 63 of a window nobody holds", status, STATUS_BAD);
+      settle();
+      empty_pool();
+      check_quiet();
+    end
+
+    note("Both resets in each cycle of a register transfer");
+    for (int k = 0; k < 8; k++) begin
+      first = csr.push_write(REG_CONTROL, 32'h0000_0100 + k, 4'hf, write_order_e'(k % 3), k % 2, k % 3);
+      void'(csr.push_read(k % 2 == 0 ? REG_CONTROL : REG_CORRECTED, k % 2));
+      wait_cycles(k);
+      set_both_resets(1'b0);
+      wait_cycles(15);
+      set_both_resets(1'b1);
+      check_quiet();
+    end
+  endtask
+
+  // RUN
+
+  initial begin : main
+    int write_pct;
+    wait (env_ready);
+    case (test_name)
+      "workload": begin
+        watchdog_cycles = 30000;
+        test_throughput(50, 1200, 10000);
+      end
+      "throughput": begin
+        write_pct = 50;
+        void'($value$plusargs("write_pct=%d", write_pct));
+        watchdog_cycles = 20000;
+        test_throughput(write_pct, 800, 4000);
+      end
+      "latency": test_latency();
+      "ring": test_ring();
+      "collide": test_collide();
+      "ecc": test_ecc();
+      "csr": test_csr();
+      "window": test_window();
+      "reset_core": test_reset_core();
+      "reset_csr": test_reset_csr();
+      "reset_both": test_reset_both();
+      default: bench_fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_cycles(4);
+    $display("test %s: %0d cycles, %0d thread accesses, %0d fills, %0d write-backs", test_name, edge_count,
+             threads.responses, commands.acquire_ok_count, commands.release_ok_count);
+    $display("BENCH PASS");
+    $finish;
+  end
