@@ -1,6 +1,7 @@
 {
   "top": "estuary_hc",
   "files": [
+    "rtl/hc_secded_pkg.sv",
     "rtl/hc_clock_gate.sv",
     "rtl/hc_sync.sv",
     "rtl/hc_sram_bank.sv",
@@ -13,6 +14,7 @@
     "rtl/hc_rsp_xbar.sv",
     "rtl/hc_access.sv",
     "rtl/hc_win_ctrl.sv",
+    "rtl/hc_claim_sched.sv",
     "rtl/hc_fill.sv",
     "rtl/hc_wb.sv",
     "rtl/hc_err_count.sv",
@@ -22,13 +24,34 @@
     "rtl/estuary_hc.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.833, "target_ns": 0.833}],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_csr_n", "active": "low", "sync": false}],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_csr_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "estuary_hc_tb",
-    "files": ["model/hc_ref_model.sv", "tb/estuary_hc_tb.sv"],
-    "inc": ["tb"],
+    "files": [
+      "model/hc_ref_model.sv",
+      "tb/estuary_hc_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": [
@@ -48,9 +71,26 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/hc_ref_model.sv",
-  "macros": ["fakeram_256x64", "fakeram7_256x34"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x34"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_thread_accesses_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Interface specification", "Design plan"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_thread_accesses_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Interface specification",
+      "Design plan"
+    ]
+  }
 }
