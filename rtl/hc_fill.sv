@@ -78,10 +78,18 @@ module hc_fill (
   logic         in_half_q;
   logic [511:0] in_data_q;
   logic [63:0]  in_ecc_q;
-  logic [584:0] entry_beat [4];    // window, half, check bytes, data
-  logic [1:0]   entry_count_q;
-  logic [1:0]   entry_fill;        // entry that a pushed beat goes to
-  logic         push;
+  logic [584:0] in_beat;           // window, half, check bytes, data
+  logic         head_clk;
+  logic         head_valid_q;
+  logic [584:0] head_beat_q;
+  logic [584:0] spill_beat [2];
+  logic         spill_write_q;
+  logic         spill_read_q;
+  logic [1:0]   spill_count_q;
+  logic         head_load;
+  logic         head_from_input;
+  logic         head_from_spill;
+  logic         spill_push;
   logic         pop;
   logic         fill_credit_q;
 
@@ -247,60 +255,74 @@ module hc_fill (
     in_ecc_q <= pm_fill_ecc;
   end
 
-  // The input register and the three entries together hold the four beats
-  // that packet memory may send on its fill credits. A beat waits in the
-  // input register while the entries are full, and no beat can follow it.
-  assign push = in_valid_q & (entry_count_q != 2'd3);
-  assign pop = (entry_count_q != 2'd0) & check_free;
-  assign entry_fill = entry_count_q - {1'b0, pop};
+  // The input register, two spill entries and the head register together
+  // hold the four beats that packet memory may send on its fill credits. A
+  // beat waits in the input register while the spill entries are full, and
+  // no beat can follow it then.
+  assign in_beat = {in_window_q, in_half_q, in_ecc_q, in_data_q};
+  assign pop = head_valid_q & check_free;
+  assign head_load = ~head_valid_q | pop;
+  assign head_from_spill = head_load & (spill_count_q != 2'd0);
+  assign head_from_input = head_load & (spill_count_q == 2'd0) & in_valid_q;
+  assign spill_push = in_valid_q & ~head_from_input & (spill_count_q != 2'd2);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_valid_q <= 1'b0;
-      entry_count_q <= 2'd0;
+      head_valid_q <= 1'b0;
+      spill_write_q <= 1'b0;
+      spill_read_q <= 1'b0;
+      spill_count_q <= 2'd0;
       fill_credit_q <= 1'b0;
     end else begin
-      in_valid_q <= pm_fill_valid | (in_valid_q & ~push);
-      entry_count_q <= entry_count_q + {1'b0, push} - {1'b0, pop};
+      in_valid_q <= pm_fill_valid | (in_valid_q & ~head_from_input & ~spill_push);
+      head_valid_q <= head_from_spill | head_from_input | (head_valid_q & ~pop);
+      spill_write_q <= spill_write_q ^ spill_push;
+      spill_read_q <= spill_read_q ^ head_from_spill;
+      spill_count_q <= spill_count_q + {1'b0, spill_push} - {1'b0, head_from_spill};
       fill_credit_q <= pop;
     end
   end
 
-  // INTAKE ENTRIES
-  // The entries shift towards entry 0 on a pop, so the decoders read entry 0
-  // without a select in front of them.
-  assign entry_beat[3] = {in_window_q, in_half_q, in_ecc_q, in_data_q};
-
-  for (genvar entry = 0; entry < 3; entry++) begin : g_entry
-    logic         entry_clk;
-    logic         take_input;
-    logic         take_next;
+  // SPILL ENTRIES
+  for (genvar entry = 0; entry < 2; entry++) begin : g_spill
+    logic         spill_clk;
     logic [584:0] beat_q;
 
-    assign take_input = push && entry_fill == 2'(entry);
-
-    if (entry < 2) begin : g_shift
-      assign take_next = pop && entry_count_q > 2'(entry + 1);
-    end else begin : g_last
-      assign take_next = 1'b0;
-    end
-
-    hc_clock_gate u_entry_gate (
+    hc_clock_gate u_spill_gate (
       .clk         (clk),
-      .enable      (take_input || take_next),
+      .enable      (spill_push && spill_write_q == 1'(entry)),
       .test_enable (scan_en),
-      .gated_clk   (entry_clk)
+      .gated_clk   (spill_clk)
     );
 
-    always_ff @(posedge entry_clk) begin
-      beat_q <= take_input ? entry_beat[3] : entry_beat[entry + 1];
+    always_ff @(posedge spill_clk) begin
+      beat_q <= in_beat;
     end
 
-    assign entry_beat[entry] = beat_q;
+    assign spill_beat[entry] = beat_q;
+  end
+
+  // HEAD REGISTER
+  // The decoders read this register directly. Its source is chosen from
+  // the spill count and pointer alone, so a pop only opens its gate.
+  hc_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_from_spill | head_from_input),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (spill_count_q == 2'd0) begin
+      head_beat_q <= in_beat;
+    end else begin
+      head_beat_q <= spill_beat[spill_read_q];
+    end
   end
 
   // DECODERS
-  assign {head_window, head_half, head_ecc, head_data} = entry_beat[0];
+  assign {head_window, head_half, head_ecc, head_data} = head_beat_q;
 
   for (genvar word = 0; word < 8; word++) begin : g_word
     hc_secded_dec u_dec (
