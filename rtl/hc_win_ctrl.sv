@@ -86,6 +86,10 @@ module hc_win_ctrl (
   logic        full;
   logic        dir_busy;
   logic        dir_valid_write;
+  logic        dir_ce_q;
+  logic        dir_we_q;
+  logic [7:0]  dir_addr_q;
+  logic [33:0] dir_wd_q;
   logic        acquire_answered;
 
   // LOWEST-FREE SEARCH
@@ -107,6 +111,10 @@ module hc_win_ctrl (
   logic [255:0] dirty_set [2];
 
   // RELEASE CHECK
+  logic         a_valid_q;        // directory access stage
+  logic         a_release_q;
+  logic [7:0]   a_window_q;
+  logic [5:0]   a_tag_q;
   logic         r1_valid_q;
   logic         r1_release_q;
   logic [7:0]   r1_window_q;
@@ -180,7 +188,8 @@ module hc_win_ctrl (
   // ISSUE
   // A release needs a write-back job entry for itself and for every release
   // still ahead of it in the check.
-  assign release_room = ({1'b0, wb_job_space} > ({3'b0, r1_valid_q & r1_release_q} + {3'b0, r2_valid_q & r2_release_q}));
+  assign release_room = ({1'b0, wb_job_space} > ({3'b0, a_valid_q & a_release_q} + {3'b0, r1_valid_q & r1_release_q}
+                                                 + {3'b0, r2_valid_q & r2_release_q}));
 
   // The search result lags an allocation by two cycles, so acquires issue at
   // most every third cycle.
@@ -199,15 +208,33 @@ module hc_win_ctrl (
   // DIRECTORY
   // An acquire writes FILLING and a release reads the owner. A fill that
   // completes writes VALID in a cycle in which no command uses the port.
+  // The macro pins are driven from registers, because its clock is led.
   assign dir_busy = alloc | (issue & head_release);
   assign dir_valid_write = grant_fill & ~fill_done_error;
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dir_ce_q <= 1'b0;
+      dir_we_q <= 1'b0;
+    end else begin
+      dir_ce_q <= dir_busy | dir_valid_write;
+      dir_we_q <= alloc | dir_valid_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (dir_busy || dir_valid_write) begin
+      dir_addr_q <= dir_busy ? (head_release ? head_window : cand_window_q) : fill_done_window;
+      dir_wd_q <= dir_busy ? {head_handle, head_tag, FILLING} : {fill_done_handle, fill_done_tag, VALID};
+    end
+  end
+
   hc_sram_dir u_dir (
     .clk     (clk),
-    .ce_in   (dir_busy | dir_valid_write),
-    .we_in   (alloc | dir_valid_write),
-    .addr_in (dir_busy ? (head_release ? head_window : cand_window_q) : fill_done_window),
-    .wd_in   (dir_busy ? {head_handle, head_tag, FILLING} : {fill_done_handle, fill_done_tag, VALID}),
+    .ce_in   (dir_ce_q),
+    .we_in   (dir_we_q),
+    .addr_in (dir_addr_q),
+    .wd_in   (dir_wd_q),
     .rd_out  (dir_read)
   );
 
@@ -348,17 +375,24 @@ module hc_win_ctrl (
   // RELEASE CHECK
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      a_valid_q <= 1'b0;
       r1_valid_q <= 1'b0;
     end else begin
-      r1_valid_q <= issue & (head_release | full);
+      a_valid_q <= issue & (head_release | full);
+      r1_valid_q <= a_valid_q;
     end
   end
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      r1_release_q <= head_release;
-      r1_window_q <= head_release ? head_window : 8'd0;
-      r1_tag_q <= head_tag;
+      a_release_q <= head_release;
+      a_window_q <= head_release ? head_window : 8'd0;
+      a_tag_q <= head_tag;
+    end
+    if (a_valid_q) begin
+      r1_release_q <= a_release_q;
+      r1_window_q <= a_window_q;
+      r1_tag_q <= a_tag_q;
     end
   end
 
