@@ -209,6 +209,11 @@ module estuary_hc_tb;
     return core_fall >= 0 && at_edge >= core_fall + 6 && (!rst_core_n || at_edge <= core_rise + 5);
   endfunction
 
+  // Edges at which the core logic is in reset and ignores its inputs.
+  function automatic bit core_inputs_ignored(longint at_edge);
+    return core_fall >= 0 && at_edge >= core_fall + 6 && (!rst_core_n || at_edge <= core_rise + 4);
+  endfunction
+
   function automatic bit csr_port_reset(longint at_edge);
     return core_fall >= 0 && at_edge >= core_fall + 8 && (!rst_core_n || at_edge <= core_rise + 5)
            || csr_fall >= 0 && at_edge >= csr_fall + 8 && (!rst_csr_n || at_edge <= csr_rise + 5);
@@ -301,7 +306,7 @@ module estuary_hc_tb;
       csr_rready = csr.rready;
     end
     commands.drive(edge_count + 1, win_cmd_valid, win_cmd_release, win_cmd_handle, win_cmd_window, win_cmd_tag);
-    packet_memory.drive(edge_count + 1, rst_core_n, pm_rd_credit, pm_wr_credit, pm_fill_valid, pm_fill_window,
+    packet_memory.drive(edge_count + 1, rst_core_n, core_inputs_ignored(edge_count + 1), pm_rd_credit, pm_wr_credit, pm_fill_valid, pm_fill_window,
                         pm_fill_half, pm_fill_data, pm_fill_ecc);
     threads.drive(edge_count + 1, thr_req_valid, thr_req_write, thr_req_window, thr_req_offset, thr_req_wdata,
                   thr_req_be, thr_req_tag);

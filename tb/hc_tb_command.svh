@@ -149,6 +149,8 @@ class hc_command_agent;
         trace(current.window, $sformatf("release accepted tag %0d", current.tag));
         release_entry = window_table.release_accepted(current.window, current.tag, at_edge);
         bench_id_of[release_entry.id] = current.id;
+        if (release_entry.ok_allowed)
+          threads.forget_in_flight(current.window);
       end else begin
         acquire = window_table.acquire_accepted(current.handle, current.tag, at_edge);
         bench_id_of[acquire.id] = current.id;

@@ -106,6 +106,7 @@ class hc_packet_memory;
     hold_reads = 0;
     hold_read_credits = 0;
     hold_writes = 0;
+    stray_in_reset = 1;
     single_pct = 0;
     double_pct = 0;
     reset();
@@ -252,7 +253,11 @@ class hc_packet_memory;
     read_credit_due.push_back(next_edge + random_range(credit_delay_min, credit_delay_max));
   endfunction
 
-  function void drive(longint next_edge, logic core_reset_n, output logic rd_credit, output logic wr_credit,
+  // Stray credits and beats while the slice's logic is in reset must be ignored.
+  bit stray_in_reset;
+
+  function void drive(longint next_edge, logic core_reset_n, bit logic_in_reset, output logic rd_credit,
+                      output logic wr_credit,
                       output logic fill_valid, output logic [7:0] fill_window, output logic fill_half,
                       output logic [511:0] fill_data, output logic [63:0] fill_ecc);
     int pick;
@@ -267,8 +272,17 @@ class hc_packet_memory;
     fill_half = 1'(driven_beat.half);
     fill_data = driven_beat.data;
     fill_ecc = driven_beat.ecc;
-    if (!core_reset_n || in_reset)
+    if (!core_reset_n || in_reset) begin
+      if (stray_in_reset && logic_in_reset) begin
+        rd_credit = 1'($urandom());
+        wr_credit = 1'($urandom());
+        fill_valid = 1'($urandom());
+        fill_window = 8'($urandom());
+        fill_half = 1'($urandom());
+        fill_data = {16{$urandom()}};
+      end
       return;
+    end
 
     // SERVE READS
     if (!hold_reads) begin

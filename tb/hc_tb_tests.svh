@@ -468,14 +468,14 @@
     start_up();
     fill_pool(16);
     settle();
-    pending_pair_then_two(150);
-    read_before_drain(120);
+    pending_pair_then_two(300);
+    read_before_drain(200);
     three_writers(40);
     same_word_halves(60);
     one_word_all_ports(40);
-    bank_bursts(200);
+    bank_bursts(400);
     oldest_entry_hog(4);
-    stale_write_then_fill(6);
+    stale_write_then_fill(12);
 
     note("Random traffic on a few words of two banks.");
     threads.hot_window.delete();
@@ -487,7 +487,7 @@
       threads.hot_offset.push_back(2*12 + i % 2);
     end
     threads.start_generators(GENERATE_HOT, 60, 70);
-    wait_cycles(1500);
+    wait_cycles(3000);
     threads.stop_generators();
     settle();
     for (int i = 0; i < 3; i++)
@@ -593,8 +593,8 @@
     check_quiet();
 
     note("Re-reads exhausted on either half with an acquire queued behind");
-    for (int i = 0; i < 8; i++)
-      exhaust_half(i % 2, i / 2 * 3);
+    for (int i = 0; i < 12; i++)
+      exhaust_half(i % 2, i / 2 * 2);
     check_quiet();
 
     note("Limits 0, 1 and 15");
@@ -679,7 +679,7 @@
     churn_acquire = 1;
     churn_release = 1;
     threads.start_generators(GENERATE_POOL, 50, 60);
-    wait_cycles(1500);
+    wait_cycles(4000);
     wind_down();
     packet_memory.single_pct = 0;
     packet_memory.double_pct = 0;
@@ -995,6 +995,24 @@
       read_window(threads.pool[i]);
     empty_pool();
     check_quiet();
+
+    note("Churn with refused releases and accesses outside the pool");
+    random_traffic(8, 40);
+    for (int i = 0; i < 2500; i++) begin
+      @(posedge clk);
+      if ($urandom_range(0, 19) == 0) begin
+        window = $urandom_range(0, 255);
+        tag = 6'($urandom());
+        if (window_table.state[window] != WIN_FILLING && !commands.tag_in_flight(tag)
+            && !(window_table.state[window] == WIN_VALID && window_table.owner[window] == tag))
+          void'(commands.push_release(window, tag));
+      end
+      if ($urandom_range(0, 9) == 0)
+        void'(threads.push($urandom_range(0, 7), $urandom_range(0, 1), $urandom_range(0, 255), $urandom_range(0, 31),
+                           random_word(), 4'($urandom_range(0, 15))));
+    end
+    wind_down();
+    check_quiet();
   endtask
 
   // RESETS
@@ -1045,7 +1063,7 @@
     control = 32'h0000_0102;
     csr_write(REG_CONTROL, control);
     packet_memory.single_pct = 10;
-    for (int n = 0; n < 8; n++) begin
+    for (int n = 0; n < 12; n++) begin
       random_traffic(4, 20);
       wait_cycles($urandom_range(60, 400));
 
@@ -1054,7 +1072,7 @@
       wait_cycles($urandom_range(0, 3));
       set_core_reset(1'b0);
       churn_stop();
-      length = n < 4 ? 16 : $urandom_range(16, 40);
+      length = n < 6 ? 16 : $urandom_range(16, 40);
       offer_during_reset(acquire_id);
       void'(csr.push_read(REG_CONTROL));
       wait_cycles(length - 7);
@@ -1102,7 +1120,7 @@
     packet_memory.single_pct = 30;
     random_traffic(8, 24);
     wait_cycles(300);
-    for (int n = 0; n < 8; n++) begin
+    for (int n = 0; n < 12; n++) begin
       csr_write(REG_CONTROL, {22'h0, 2'($urandom_range(0, 3)), 4'h0, 4'($urandom_range(1, 6))});
       ids.push_back(csr.push_write(REG_CONTROL, random_word(), 4'hf, ORDER_TOGETHER, 0, 8));
       ids.push_back(csr.push_read(REG_STATUS, 8));
@@ -1163,7 +1181,7 @@
     int lead;
     win_status_e status;
     start_up();
-    for (int n = 0; n < 8; n++) begin
+    for (int n = 0; n < 12; n++) begin
       csr_write(REG_CONTROL, 32'h0000_0105);
       random_traffic(4, 20);
       packet_memory.single_pct = 10;

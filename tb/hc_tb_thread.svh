@@ -245,7 +245,7 @@ class hc_thread_agent;
           window_table.dirty_maybe[request.window][request.offset / 16] = 1;
       end
     end else begin
-      if (!entry.doomed && !memory.agrees(request.window, request.offset, data))
+      if (settled && !memory.agrees(request.window, request.offset, data))
         bench_fail($sformatf("read of window %0d offset %0d returned %h, expected %h (accepted at edge %0d)",
                              request.window, request.offset, data,
                              memory.expected(request.window, request.offset), entry.accept_edge));
@@ -318,6 +318,9 @@ class hc_thread_agent;
         entry.accept_edge = at_edge;
         entry.accept_epoch = window_table.epoch[current[p].window];
         entry.doomed = 0;
+        if (current[p].write && window_table.state[current[p].window] != WIN_VALID
+            && window_table.state[current[p].window] != WIN_FREE)
+          memory.forget_bytes(current[p].window, current[p].offset, current[p].be);
         outstanding[p].push_back(entry);
         presenting[p] = 0;
         accepted++;
@@ -333,6 +336,14 @@ class hc_thread_agent;
                                outstanding[p][0].tag, outstanding[p][0].accept_edge, timeout_cycles));
       end
     end
+  endfunction
+
+  // A release passed: writes still in flight may or may not be written back.
+  function void forget_in_flight(int window);
+    for (int p = 0; p < PORTS; p++)
+      foreach (outstanding[p][i])
+        if (outstanding[p][i].request.write && outstanding[p][i].request.window == window)
+          memory.forget_bytes(window, outstanding[p][i].request.offset, outstanding[p][i].request.be);
   endfunction
 
   // A core reset: every accepted request gets at most one response, and only
