@@ -35,23 +35,17 @@ module hc_access #(
   output logic [511:0] wb_data,
 
   // THREAD WRITES GRANTED
-  // Valid in the cycle after the grant edge.
+  // Valid while the write is in stage A, three cycles before its response.
   output logic [15:0]  write_grant_valid,
   output logic [127:0] write_grant_window
 );
 
   // PORTS
-  logic [15:0]      bank_open_read;
-  logic [15:0]      bank_open_write;
-  logic [7:0][15:0] first_bank;
-  logic [7:0]       first_write;
-  logic [7:0][7:0]  first_window;
-  logic [7:0]       first_grant;
-  logic [15:0]      first_requested;
-  logic [7:0][15:0] second_bank;
-  logic [7:0]       second_write;
-  logic [7:0][7:0]  second_window;
-  logic [7:0]       second_grant;
+  logic [7:0][15:0] read_request;
+  logic [7:0][15:0] write_request;
+  logic [7:0][15:0] bank_grant;
+  logic [7:0][15:0] accepted_bank;
+  logic [7:0][7:0]  present_window;
   logic [7:0]       present_half;
   logic [7:0][31:0] present_wdata;
   logic [7:0][3:0]  present_be;
@@ -73,17 +67,11 @@ module hc_access #(
       .req_wdata       (thr_req_wdata[32*p +: 32]),
       .req_be          (thr_req_be[4*p +: 4]),
       .req_tag         (thr_req_tag[6*p +: 6]),
-      .bank_open_read  (bank_open_read),
-      .bank_open_write (bank_open_write),
-      .first_bank      (first_bank[p]),
-      .first_write     (first_write[p]),
-      .first_window    (first_window[p]),
-      .first_grant     (first_grant[p]),
-      .first_requested (first_requested),
-      .second_bank     (second_bank[p]),
-      .second_write    (second_write[p]),
-      .second_window   (second_window[p]),
-      .second_grant    (second_grant[p]),
+      .read_request    (read_request[p]),
+      .write_request   (write_request[p]),
+      .bank_grant      (bank_grant[p]),
+      .accepted_bank   (accepted_bank[p]),
+      .present_window  (present_window[p]),
       .present_half    (present_half[p]),
       .present_wdata   (present_wdata[p]),
       .present_be      (present_be[p]),
@@ -108,37 +96,29 @@ module hc_access #(
   hc_req_xbar #(
     .PEND_DEPTH (PEND_DEPTH)
   ) u_req_xbar (
-    .clk                (clk),
-    .rst_n              (rst_n),
-    .scan_en            (scan_en),
-    .bank_open_read     (bank_open_read),
-    .bank_open_write    (bank_open_write),
-    .first_bank         (first_bank),
-    .first_write        (first_write),
-    .first_window       (first_window),
-    .first_grant        (first_grant),
-    .first_requested    (first_requested),
-    .second_bank        (second_bank),
-    .second_write       (second_write),
-    .second_window      (second_window),
-    .second_grant       (second_grant),
-    .present_half       (present_half),
-    .present_wdata      (present_wdata),
-    .present_be         (present_be),
-    .fill_claim_valid   (fill_claim_valid),
-    .fill_claim_half    (fill_claim_half),
-    .wb_claim_valid     (wb_claim_valid),
-    .wb_claim_half      (wb_claim_half),
-    .request_valid      (request_valid),
-    .request_write      (request_write),
-    .request_drain      (request_drain),
-    .request_window     (request_window),
-    .request_half       (request_half),
-    .request_wdata      (request_wdata),
-    .request_be         (request_be),
-    .request_index      (request_index),
-    .write_grant_valid  (write_grant_valid),
-    .write_grant_window (write_grant_window)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .read_request     (read_request),
+    .write_request    (write_request),
+    .bank_grant       (bank_grant),
+    .accepted_bank    (accepted_bank),
+    .present_window   (present_window),
+    .present_half     (present_half),
+    .present_wdata    (present_wdata),
+    .present_be       (present_be),
+    .fill_claim_valid (fill_claim_valid),
+    .fill_claim_half  (fill_claim_half),
+    .wb_claim_valid   (wb_claim_valid),
+    .wb_claim_half    (wb_claim_half),
+    .request_valid    (request_valid),
+    .request_write    (request_write),
+    .request_drain    (request_drain),
+    .request_window   (request_window),
+    .request_half     (request_half),
+    .request_wdata    (request_wdata),
+    .request_be       (request_be),
+    .request_index    (request_index)
   );
 
   // BANKS
@@ -167,7 +147,9 @@ module hc_access #(
       .writeback_valid    (wb_claim_valid && wb_claim_half == (b >= 8)),
       .writeback_window   (wb_claim_window),
       .response_writeback (response_writeback[b]),
-      .response_data      (response_data[b])
+      .response_data      (response_data[b]),
+      .write_grant_valid  (write_grant_valid[b]),
+      .write_grant_window (write_grant_window[8*b +: 8])
     );
 
     assign response_low[b] = response_data[b][31:0];

@@ -24,7 +24,11 @@ module hc_bank #(
   input  logic [7:0]  writeback_window,
 
   output logic        response_writeback,
-  output logic [63:0] response_data
+  output logic [63:0] response_data,
+
+  // thread write in stage A, for the dirty bits
+  output logic        write_grant_valid,
+  output logic [7:0]  write_grant_window
 );
 
   // CLAIM REGISTER
@@ -109,6 +113,9 @@ module hc_bank #(
     a_be     <= request_be;
     a_index  <= request_index;
   end
+
+  assign write_grant_valid  = a_write;
+  assign write_grant_window = a_window;
 
   // PENDING ENTRIES
   logic [PEND_DEPTH-1:0]        entry_valid;

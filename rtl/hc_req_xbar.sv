@@ -6,20 +6,14 @@ module hc_req_xbar #(
   input  logic              rst_n,
   input  logic              scan_en,
 
-  // PORT NOMINATIONS
-  output logic [15:0]       bank_open_read,
-  output logic [15:0]       bank_open_write,
-  input  logic [7:0][15:0]  first_bank,
-  input  logic [7:0]        first_write,
-  input  logic [7:0][7:0]   first_window,
-  output logic [7:0]        first_grant,
-  output logic [15:0]       first_requested,
-  input  logic [7:0][15:0]  second_bank,
-  input  logic [7:0]        second_write,
-  input  logic [7:0][7:0]   second_window,
-  output logic [7:0]        second_grant,
+  // PORT REQUESTS
+  input  logic [7:0][15:0]  read_request,
+  input  logic [7:0][15:0]  write_request,
+  output logic [7:0][15:0]  bank_grant,
+  input  logic [7:0][15:0]  accepted_bank,
 
   // data of the entries granted at the last edge
+  input  logic [7:0][7:0]   present_window,
   input  logic [7:0]        present_half,
   input  logic [7:0][31:0]  present_wdata,
   input  logic [7:0][3:0]   present_be,
@@ -39,41 +33,10 @@ module hc_req_xbar #(
   output logic [15:0]       request_half,
   output logic [15:0][31:0] request_wdata,
   output logic [15:0][3:0]  request_be,
-  output logic [15:0][1:0]  request_index,
-
-  output logic [15:0]       write_grant_valid,
-  output logic [15:0][7:0]  write_grant_window
+  output logic [15:0][1:0]  request_index
 );
 
-  // Round robin: the first request at or after the port that follows the last grant.
-  function automatic logic [7:0] round_robin(input logic [7:0] requests, input logic [7:0] priority_mask);
-    logic [7:0] masked;
-    logic [7:0] pick;
-    masked = requests & priority_mask;
-    pick = '0;
-    for (int p = 7; p >= 0; p--) begin
-      if (masked[p] || (masked == '0 && requests[p])) begin
-        pick = '0;
-        pick[p] = 1'b1;
-      end
-    end
-    return pick;
-  endfunction
-
-  logic [15:0][7:0] grant_first;    // grant_first[b][p]
-  logic [15:0][7:0] grant_second;
-
-  // FIRST-PASS RESULT PER PORT
-  always_comb begin
-    for (int p = 0; p < 8; p++) begin
-      first_grant[p] = 1'b0;
-      second_grant[p] = 1'b0;
-      for (int b = 0; b < 16; b++) begin
-        first_grant[p] = first_grant[p] | grant_first[b][p];
-        second_grant[p] = second_grant[p] | grant_second[b][p];
-      end
-    end
-  end
+  logic [15:0][7:0] thread_taken;    // thread_taken[b][p], in the cycle after the grant edge
 
   for (genvar b = 0; b < 16; b++) begin : g_bank
 
@@ -83,17 +46,55 @@ module hc_req_xbar #(
     assign claim = (fill_claim_valid && fill_claim_half == (b >= 8)) || (wb_claim_valid && wb_claim_half == (b >= 8));
 
     // STAGE 1 REGISTER
-    logic        valid_q;
-    logic        write_q;
-    logic        drain_q;
-    logic [7:0]  window_q;
-    logic [7:0]  port_q;
-    logic [1:0]  drain_index_q;
+    logic       thread_q;
+    logic       write_q;
+    logic       drain_q;
+    logic       drain_ready_q;
+    logic [7:0] port_q;
+    logic [1:0] drain_index_q;
+
+    // PICK TAKEN OR TURNED INTO A DRAIN
+    // A port may be picked by several banks and takes only one. A bank learns in the next
+    // cycle whether its pick was taken, and a pick that was not taken becomes a drain of the
+    // entry chosen in the pick's cycle, as a drain granted in that slot would have been.
+    logic taken;
+    logic thread_valid;
+    logic convert;
+
+    always_comb begin
+      taken = 1'b0;
+      for (int p = 0; p < 8; p++) begin
+        thread_taken[b][p] = thread_q && port_q[p] && accepted_bank[p][b];
+        taken = taken | (port_q[p] & accepted_bank[p][b]);
+      end
+    end
+
+    assign thread_valid = thread_q && taken;
+    assign convert      = thread_q && !taken && drain_ready_q;
+
+    // TRANSFER TO THE BANK
+    logic [7:0]  window_select;
+    logic        half_select;
+    logic [31:0] wdata_select;
+    logic [3:0]  be_select;
+
+    always_comb begin
+      window_select = '0;
+      half_select   = 1'b0;
+      wdata_select  = '0;
+      be_select     = '0;
+      for (int p = 0; p < 8; p++) begin
+        window_select = window_select | ({8{port_q[p]}} & present_window[p]);
+        half_select   = half_select | (port_q[p] & present_half[p]);
+        wdata_select  = wdata_select | ({32{port_q[p]}} & present_wdata[p]);
+        be_select     = be_select | ({4{port_q[p]}} & present_be[p]);
+      end
+    end
 
     // PENDING-ENTRY SHADOW
     // An entry is taken when a missing write is granted and freed when its drain is granted.
-    // The address compare of a granted write is made from the stage 1 register in the next
-    // cycle, and that cycle's decisions already count the entry it takes.
+    // The address of a granted write arrives in the next cycle with its data, so that cycle
+    // counts the write as taking an entry, and the compare settles the entry at its end.
     logic [PEND_DEPTH-1:0]                 shadow_valid;
     logic [PEND_DEPTH-1:0][7:0]            shadow_window;
     logic [PEND_DEPTH-1:0][PEND_DEPTH-1:0] shadow_older;   // shadow_older[j][i]: entry j taken before entry i
@@ -103,22 +104,25 @@ module hc_req_xbar #(
     logic                  stage_hit;
     logic [1:0]            hit_index;
     logic [1:0]            free_index;
+    logic [PEND_DEPTH-1:0] free_slot;
     logic                  take_entry;
     logic [1:0]            write_index;
-    logic [PEND_DEPTH-1:0] taken;
 
-    assign stage_write = valid_q && write_q;
+    assign stage_write = thread_valid && write_q;
 
     always_comb begin
       hit_index = '0;
       free_index = '0;
+      free_slot = '0;
       for (int i = PEND_DEPTH - 1; i >= 0; i--) begin
-        stage_match[i] = shadow_valid[i] && shadow_window[i] == window_q;
+        stage_match[i] = stage_write && shadow_valid[i] && shadow_window[i] == window_select;
         if (stage_match[i]) begin
           hit_index = 2'(i);
         end
         if (!shadow_valid[i]) begin
           free_index = 2'(i);
+          free_slot = '0;
+          free_slot[i] = 1'b1;
         end
       end
     end
@@ -127,27 +131,26 @@ module hc_req_xbar #(
     assign take_entry  = stage_write && !stage_hit;
     assign write_index = stage_hit ? hit_index : free_index;
 
-    always_comb begin
-      for (int i = 0; i < PEND_DEPTH; i++) begin
-        taken[i] = shadow_valid[i] || (take_entry && free_index == 2'(i));
-      end
-    end
+    // OPEN BANKS
+    // With the buffer full and nothing drainable (PEND_DEPTH 1 only), writes wait one slot
+    // rather than be checked for a hit.
+    logic full;
+    logic drain_first;
+
+    assign full        = &(shadow_valid | (free_slot & {PEND_DEPTH{thread_q && write_q}}));
+    assign drain_first = full && (|shadow_valid);
 
     // DRAIN CHOICE
     // The write granted in the last slot is still in B during a drain's A, so its entry waits.
-    logic                  full;
     logic [PEND_DEPTH-1:0] drainable;
     logic [PEND_DEPTH-1:0] drain_pick;
     logic                  drain_any;
     logic [1:0]            drain_index;
-    logic                  drain_first;
-
-    assign full = &taken;
 
     always_comb begin
       drain_index = '0;
       for (int i = 0; i < PEND_DEPTH; i++) begin
-        drainable[i] = shadow_valid[i] && !(stage_write && write_index == 2'(i));
+        drainable[i] = shadow_valid[i] && !stage_match[i] && !(convert && drain_index_q == 2'(i));
       end
       for (int i = 0; i < PEND_DEPTH; i++) begin
         drain_pick[i] = drainable[i];
@@ -162,58 +165,55 @@ module hc_req_xbar #(
       end
     end
 
-    assign drain_any   = |drainable;
-    assign drain_first = full && drain_any;
+    assign drain_any = |drainable;
 
-    // With the buffer full and nothing drainable (PEND_DEPTH 1 only), writes wait one slot
-    // rather than be checked for a hit.
-    assign bank_open_read[b]  = !claim && !drain_first;
-    assign bank_open_write[b] = !claim && !full;
-
-    // ARBITRATION
-    // The second pass offers the banks that nobody asked for in the first pass to the ports
-    // that lost there.
-    logic [7:0] priority_mask;     // ports after the last one granted
-    logic [7:0] requests_first;
-    logic [7:0] requests_second;
-    logic       thread_grant;
+    // ROUND ROBIN OVER PORTS
+    // The pointer moves past the port picked. A claim arrives late in the cycle, so it cancels
+    // the pick rather than mask the requests.
+    logic [7:0] requests;
+    logic [7:0] priority_mask;     // ports after the last one picked
+    logic [7:0] masked;
+    logic [7:0] pick;
+    logic       picked;
     logic       drain_grant;
-    logic [7:0] grant;
+    logic       picked_write;
 
     always_comb begin
       for (int p = 0; p < 8; p++) begin
-        requests_first[p] = first_bank[p][b];
-        requests_second[p] = second_bank[p][b] && !first_grant[p];
+        requests[p] = (read_request[p][b] && !drain_first) || (write_request[p][b] && !full);
       end
     end
 
-    assign first_requested[b] = |requests_first;
-    assign grant_first[b]     = round_robin(requests_first, priority_mask);
-    assign grant_second[b]    = round_robin(requests_second, priority_mask);
-    assign grant              = grant_first[b] | grant_second[b];
-    assign thread_grant       = |requests_first || |requests_second;
-    assign drain_grant        = !claim && !thread_grant && drain_any;
+    assign masked = requests & priority_mask;
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        priority_mask <= '0;
-      end else if (thread_grant) begin
-        for (int p = 0; p < 8; p++) begin
-          priority_mask[p] <= |(grant & 8'((1 << p) - 1));
+    always_comb begin
+      pick = '0;
+      for (int p = 7; p >= 0; p--) begin
+        if (masked[p] || (masked == '0 && requests[p])) begin
+          pick = '0;
+          pick[p] = 1'b1;
         end
       end
     end
 
-    // GRANTED WRITE AND WINDOW
-    logic       granted_write;
-    logic [7:0] granted_window;
-
     always_comb begin
-      granted_write  = 1'b0;
-      granted_window = '0;
+      picked_write = 1'b0;
       for (int p = 0; p < 8; p++) begin
-        granted_write  = granted_write | (grant_first[b][p] & first_write[p]) | (grant_second[b][p] & second_write[p]);
-        granted_window = granted_window | ({8{grant_first[b][p]}} & first_window[p]) | ({8{grant_second[b][p]}} & second_window[p]);
+        bank_grant[p][b] = pick[p] && !claim;
+        picked_write = picked_write | (pick[p] & write_request[p][b]);
+      end
+    end
+
+    assign picked      = !claim && (|requests);
+    assign drain_grant = !claim && !(|requests) && drain_any;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        priority_mask <= '0;
+      end else if (picked) begin
+        for (int p = 0; p < 8; p++) begin
+          priority_mask[p] <= |(pick & 8'((1 << p) - 1));
+        end
       end
     end
 
@@ -232,7 +232,7 @@ module hc_req_xbar #(
                 shadow_older[i][j] <= 1'b0;
               end
             end
-          end else if (drain_grant && drain_index == 2'(i)) begin
+          end else if ((drain_grant && drain_index == 2'(i)) || (convert && drain_index_q == 2'(i))) begin
             shadow_valid[i] <= 1'b0;
           end
         end
@@ -242,7 +242,7 @@ module hc_req_xbar #(
     always_ff @(posedge clk) begin
       for (int i = 0; i < PEND_DEPTH; i++) begin
         if (take_entry && free_index == 2'(i)) begin
-          shadow_window[i] <= window_q;
+          shadow_window[i] <= window_select;
         end
       end
     end
@@ -252,62 +252,46 @@ module hc_req_xbar #(
 
     hc_clock_gate u_request_gate (
       .clk         (clk),
-      .enable      (thread_grant || drain_grant),
+      .enable      (picked),
       .test_enable (scan_en),
       .gated_clk   (request_clk)
     );
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        valid_q <= 1'b0;
+        thread_q <= 1'b0;
         write_q <= 1'b0;
         drain_q <= 1'b0;
       end else begin
-        valid_q <= thread_grant || drain_grant;
-        write_q <= thread_grant && granted_write;
+        thread_q <= picked;
+        write_q <= picked && picked_write;
         drain_q <= drain_grant;
       end
     end
 
-    always_ff @(posedge request_clk) begin
-      window_q      <= granted_window;
-      port_q        <= grant;
+    always_ff @(posedge clk) begin
       drain_index_q <= drain_index;
+      drain_ready_q <= drain_any;
     end
 
-    // TRANSFER TO THE BANK
-    logic        half_select;
-    logic [31:0] wdata_select;
-    logic [3:0]  be_select;
-
-    always_comb begin
-      half_select  = 1'b0;
-      wdata_select = '0;
-      be_select    = '0;
-      for (int p = 0; p < 8; p++) begin
-        half_select  = half_select | (port_q[p] & present_half[p]);
-        wdata_select = wdata_select | ({32{port_q[p]}} & present_wdata[p]);
-        be_select    = be_select | ({4{port_q[p]}} & present_be[p]);
-      end
+    always_ff @(posedge request_clk) begin
+      port_q <= pick;
     end
 
-    assign request_valid[b]  = valid_q;
-    assign request_write[b]  = write_q;
-    assign request_drain[b]  = drain_q;
-    assign request_window[b] = window_q;
+    assign request_valid[b]  = thread_valid || drain_q || convert;
+    assign request_write[b]  = stage_write;
+    assign request_drain[b]  = drain_q || convert;
+    assign request_window[b] = window_select;
     assign request_half[b]   = half_select;
     assign request_wdata[b]  = wdata_select;
     assign request_be[b]     = be_select;
-    assign request_index[b]  = drain_q ? drain_index_q : write_index;
-
-    assign write_grant_valid[b]  = stage_write;
-    assign write_grant_window[b] = window_q;
+    assign request_index[b]  = (drain_q || convert) ? drain_index_q : write_index;
 
     // CHECKS
     always_ff @(posedge clk) begin
       if (rst_n) begin
-        assert (!(stage_write && !stage_hit && &shadow_valid));
-        assert (!(thread_grant && claim));
+        assert (!(take_entry && &shadow_valid));
+        assert (!(drain_q && thread_q));
       end
     end
 
@@ -319,7 +303,7 @@ module hc_req_xbar #(
   always_comb begin
     for (int p = 0; p < 8; p++) begin
       for (int b = 0; b < 16; b++) begin
-        grant_by_port[p][b] = grant_first[b][p] || grant_second[b][p];
+        grant_by_port[p][b] = thread_taken[b][p];
       end
     end
   end

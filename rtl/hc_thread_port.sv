@@ -15,20 +15,14 @@ module hc_thread_port #(
   input  logic [3:0]  req_be,
   input  logic [5:0]  req_tag,
 
-  // two allocation passes per cycle
-  input  logic [15:0] bank_open_read,
-  input  logic [15:0] bank_open_write,
-  output logic [15:0] first_bank,        // one-hot, zero when nothing is eligible
-  output logic        first_write,
-  output logic [7:0]  first_window,
-  input  logic        first_grant,
-  input  logic [15:0] first_requested,   // banks asked for in the first pass
-  output logic [15:0] second_bank,
-  output logic        second_write,
-  output logic [7:0]  second_window,
-  input  logic        second_grant,
+  // bank arbitration
+  output logic [15:0] read_request,      // banks whose oldest entry of this port is a read
+  output logic [15:0] write_request,     // banks whose oldest entry of this port is a write
+  input  logic [15:0] bank_grant,        // banks that picked this port
+  output logic [15:0] accepted_bank,     // one-hot, the bank whose grant this port took at the last edge
 
   // entry granted at the last edge, still held in its slot
+  output logic [7:0]  present_window,
   output logic        present_half,
   output logic [31:0] present_wdata,
   output logic [3:0]  present_be,
@@ -45,71 +39,48 @@ module hc_thread_port #(
   logic [QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0] older;      // older[j][i]: entry j was taken before entry i
   logic [QUEUE_DEPTH-1:0]                  entry_write;
   logic [QUEUE_DEPTH-1:0][7:0]             entry_window;
-  logic [QUEUE_DEPTH-1:0][4:0]             entry_offset;
+  logic [QUEUE_DEPTH-1:0][15:0]            entry_bank;        // one-hot
+  logic [QUEUE_DEPTH-1:0]                  entry_half;
   logic [QUEUE_DEPTH-1:0][31:0]            entry_wdata;
   logic [QUEUE_DEPTH-1:0][3:0]             entry_be;
   logic [QUEUE_DEPTH-1:0][5:0]             entry_tag;
 
-  // ELIGIBILITY
-  logic [QUEUE_DEPTH-1:0] blocked;
-  logic [QUEUE_DEPTH-1:0] eligible;
-  logic [QUEUE_DEPTH-1:0] eligible_second;
-  logic [QUEUE_DEPTH-1:0] select_first;
-  logic [QUEUE_DEPTH-1:0] select_second;
+  // REQUESTS
+  // Only the oldest entry of this port for a bank asks for it, so no entry passes an older
+  // one to the same bank.
+  logic [QUEUE_DEPTH-1:0]                  head;
+  logic [QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0] behind;     // behind[i][j]: entry j is older and for the same bank
+  logic [QUEUE_DEPTH-1:0]                  granted_entry;
+  logic [QUEUE_DEPTH-1:0]                  accepted;
 
-  // An entry never passes an older entry of this port to the same bank.
   always_comb begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      blocked[i] = 1'b0;
-      for (int j = 0; j < QUEUE_DEPTH; j++) begin
-        if (j != i && entry_valid[j] && older[j][i] && entry_offset[j][4:1] == entry_offset[i][4:1]) begin
-          blocked[i] = 1'b1;
-        end
-      end
-      if (entry_write[i]) begin
-        eligible[i] = entry_valid[i] && !blocked[i] && bank_open_write[entry_offset[i][4:1]];
-      end else begin
-        eligible[i] = entry_valid[i] && !blocked[i] && bank_open_read[entry_offset[i][4:1]];
-      end
-      eligible_second[i] = eligible[i] && !first_requested[entry_offset[i][4:1]];
+      head[i] = entry_valid[i] && !(|(behind[i] & entry_valid));
     end
   end
 
-  // Oldest eligible entry of each pass
   always_comb begin
+    read_request  = '0;
+    write_request = '0;
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      select_first[i] = eligible[i];
-      select_second[i] = eligible_second[i];
-      for (int j = 0; j < QUEUE_DEPTH; j++) begin
-        if (j != i && eligible[j] && older[j][i]) begin
-          select_first[i] = 1'b0;
-        end
-        if (j != i && eligible_second[j] && older[j][i]) begin
-          select_second[i] = 1'b0;
-        end
-      end
+      write_request = write_request | ({16{head[i] && entry_write[i]}} & entry_bank[i]);
+      read_request  = read_request | ({16{head[i] && !entry_write[i]}} & entry_bank[i]);
     end
   end
 
-  // NOMINATIONS
+  // ACCEPT
+  // Of the banks that picked this port, the one that serves its oldest entry is taken.
   always_comb begin
-    first_bank    = '0;
-    first_write   = 1'b0;
-    first_window  = '0;
-    second_bank   = '0;
-    second_write  = 1'b0;
-    second_window = '0;
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (select_first[i]) begin
-        first_bank[entry_offset[i][4:1]] = 1'b1;
+      granted_entry[i] = head[i] && (|(bank_grant & entry_bank[i]));
+    end
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      accepted[i] = granted_entry[i];
+      for (int j = 0; j < QUEUE_DEPTH; j++) begin
+        if (j != i && granted_entry[j] && older[j][i]) begin
+          accepted[i] = 1'b0;
+        end
       end
-      if (select_second[i]) begin
-        second_bank[entry_offset[i][4:1]] = 1'b1;
-      end
-      first_write   = first_write | (select_first[i] & entry_write[i]);
-      first_window  = first_window | ({8{select_first[i]}} & entry_window[i]);
-      second_write  = second_write | (select_second[i] & entry_write[i]);
-      second_window = second_window | ({8{select_second[i]}} & entry_window[i]);
     end
   end
 
@@ -119,8 +90,15 @@ module hc_thread_port #(
   logic [QUEUE_DEPTH-1:0] leave;
   logic [QUEUE_DEPTH-1:0] valid_next;
 
+  logic [15:0] request_bank;
+
   assign accept = req_valid && req_ready;
-  assign leave  = (select_first & {QUEUE_DEPTH{first_grant}}) | (select_second & {QUEUE_DEPTH{second_grant}});
+
+  always_comb begin
+    request_bank = '0;
+    request_bank[req_offset[4:1]] = 1'b1;
+  end
+  assign leave  = accepted;
 
   // Lowest free slot
   always_comb begin
@@ -135,26 +113,37 @@ module hc_thread_port #(
 
   assign valid_next = (entry_valid & ~leave) | (free_slot & {QUEUE_DEPTH{accept}});
 
+  // A bank grant always finds an entry, so one entry leaves whenever any bank picked this port.
+  logic granted;
+  logic three_valid;       // one slot free
+
+  assign granted = |bank_grant;
+
+  assign three_valid = (&(entry_valid | free_slot)) && !(&entry_valid);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid <= '0;
       req_ready <= 1'b0;
     end else begin
       entry_valid <= valid_next;
-      req_ready <= !(&valid_next);
+      req_ready <= granted || !((&entry_valid) || (three_valid && accept));
     end
   end
 
-  // The new entry becomes the youngest.
+  // The new entry becomes the youngest, and waits for the entries of its bank already queued.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       older <= '0;
+      behind <= '0;
     end else if (accept) begin
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
         for (int j = 0; j < QUEUE_DEPTH; j++) begin
           if (free_slot[i] && j != i) begin
             older[j][i] <= 1'b1;
             older[i][j] <= 1'b0;
+            behind[i][j] <= entry_valid[j] && (|(entry_bank[j] & request_bank));
+            behind[j][i] <= 1'b0;
           end
         end
       end
@@ -166,7 +155,8 @@ module hc_thread_port #(
     logic        entry_clk;
     logic        write_q;
     logic [7:0]  window_q;
-    logic [4:0]  offset_q;
+    logic [15:0] bank_q;
+    logic        half_q;
     logic [31:0] wdata_q;
     logic [3:0]  be_q;
     logic [5:0]  tag_q;
@@ -181,7 +171,8 @@ module hc_thread_port #(
     always_ff @(posedge entry_clk) begin
       write_q  <= req_write;
       window_q <= req_window;
-      offset_q <= req_offset;
+      bank_q   <= request_bank;
+      half_q   <= req_offset[0];
       wdata_q  <= req_wdata;
       be_q     <= req_be;
       tag_q    <= req_tag;
@@ -189,7 +180,8 @@ module hc_thread_port #(
 
     assign entry_write[i]  = write_q;
     assign entry_window[i] = window_q;
-    assign entry_offset[i] = offset_q;
+    assign entry_bank[i]   = bank_q;
+    assign entry_half[i]   = half_q;
     assign entry_wdata[i]  = wdata_q;
     assign entry_be[i]     = be_q;
     assign entry_tag[i]    = tag_q;
@@ -199,35 +191,31 @@ module hc_thread_port #(
   // A slot freed at the grant edge is refilled one edge later at the earliest, so its data
   // are still held in the cycle after the grant and cross to the banks from there.
   logic [QUEUE_DEPTH-1:0] granted_slot;
+  logic [3:0]             present_bank;
+  logic [5:0]             present_tag;
 
   always_ff @(posedge clk) begin
     granted_slot <= leave;
   end
 
   always_comb begin
-    present_half  = 1'b0;
-    present_wdata = '0;
-    present_be    = '0;
+    present_window = '0;
+    present_half   = 1'b0;
+    present_wdata  = '0;
+    present_be     = '0;
+    present_bank   = '0;
+    present_tag    = '0;
+    accepted_bank  = '0;
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      present_half  = present_half | (granted_slot[i] & entry_offset[i][0]);
-      present_wdata = present_wdata | ({32{granted_slot[i]}} & entry_wdata[i]);
-      present_be    = present_be | ({4{granted_slot[i]}} & entry_be[i]);
+      present_window = present_window | ({8{granted_slot[i]}} & entry_window[i]);
+      present_half   = present_half | (granted_slot[i] & entry_half[i]);
+      present_wdata  = present_wdata | ({32{granted_slot[i]}} & entry_wdata[i]);
+      present_be     = present_be | ({4{granted_slot[i]}} & entry_be[i]);
+      present_tag    = present_tag | ({6{granted_slot[i]}} & entry_tag[i]);
+      accepted_bank  = accepted_bank | ({16{granted_slot[i]}} & entry_bank[i]);
     end
-  end
-
-  // GRANTED BANK AND TAG
-  logic       granted;
-  logic [3:0] granted_bank;
-  logic [5:0] granted_tag;
-
-  assign granted = first_grant || second_grant;
-
-  always_comb begin
-    granted_bank = '0;
-    granted_tag  = '0;
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      granted_bank = granted_bank | ({4{leave[i]}} & entry_offset[i][4:1]);
-      granted_tag  = granted_tag | ({6{leave[i]}} & entry_tag[i]);
+    for (int b = 0; b < 16; b++) begin
+      present_bank = present_bank | ({4{accepted_bank[b]}} & 4'(b));
     end
   end
 
@@ -235,32 +223,30 @@ module hc_thread_port #(
   // Every access responds four cycles after its grant edge, so the port keeps the bank and the
   // tag itself and picks the bank's response register when it is due.
   logic [3:0]       track_valid;
-  logic [3:0][3:0]  track_bank;
-  logic [3:0][5:0]  track_tag;
-  logic [3:0]       stage_load;
-  logic [3:0][3:0]  stage_bank;
-  logic [3:0][5:0]  stage_tag;
+  logic [2:0][3:0]  track_bank;
+  logic [2:0][5:0]  track_tag;
+  logic [2:0][3:0]  stage_bank;
+  logic [2:0][5:0]  stage_tag;
 
-  assign stage_load = {track_valid[2:0], granted};
-  assign stage_bank = {track_bank[2:0], granted_bank};
-  assign stage_tag  = {track_tag[2:0], granted_tag};
+  assign stage_bank = {track_bank[1:0], present_bank};
+  assign stage_tag  = {track_tag[1:0], present_tag};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       track_valid <= '0;
     end else begin
-      track_valid <= stage_load;
+      track_valid <= {track_valid[2:0], granted};
     end
   end
 
-  for (genvar s = 0; s < 4; s++) begin : g_track
+  for (genvar s = 0; s < 3; s++) begin : g_track
     logic       stage_clk;
     logic [3:0] bank_q;
     logic [5:0] tag_q;
 
     hc_clock_gate u_gate (
       .clk         (clk),
-      .enable      (stage_load[s]),
+      .enable      (track_valid[s]),
       .test_enable (scan_en),
       .gated_clk   (stage_clk)
     );
@@ -276,7 +262,7 @@ module hc_thread_port #(
 
   always_comb begin
     response_select = '0;
-    response_select[track_bank[3]] = track_valid[3];
+    response_select[track_bank[2]] = track_valid[3];
   end
 
   // RESPONSE REGISTER
@@ -298,14 +284,16 @@ module hc_thread_port #(
   end
 
   always_ff @(posedge response_clk) begin
-    rsp_tag  <= track_tag[3];
+    rsp_tag  <= track_tag[2];
     rsp_data <= response_data;
   end
 
   // CHECKS
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(first_grant && second_grant));
+      assert ((accepted & (accepted - 1'b1)) == '0);
+      assert (granted == (|accepted));
+      assert (!(req_ready && (&entry_valid)));
     end
   end
 
