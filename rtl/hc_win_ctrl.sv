@@ -59,23 +59,25 @@ module hc_win_ctrl (
   localparam logic [3:0] VALID   = 4'd2;
 
   // COMMAND QUEUE
-  logic        cmd_release_q [2];
-  logic [23:0] cmd_handle_q [2];
-  logic [7:0]  cmd_window_q [2];
-  logic [5:0]  cmd_tag_q [2];
-  logic        cmd_write_ptr_q;
-  logic        cmd_read_ptr_q;
-  logic [1:0]  cmd_count_q;
+  logic        head_valid_q;
+  logic        head_release_q;
+  logic [23:0] head_handle_q;
+  logic [7:0]  head_window_q;
+  logic [5:0]  head_tag_q;
+  logic        next_valid_q;
+  logic        next_release_q;
+  logic [23:0] next_handle_q;
+  logic [7:0]  next_window_q;
+  logic [5:0]  next_tag_q;
   logic [1:0]  cmd_count_next;
   logic        ready_q;
   logic [3:0]  acquires_q;        // accepted and not yet answered
   logic [3:0]  acquires_next;
   logic        cmd_push;
-  logic        head_valid;
-  logic        head_release;
-  logic [23:0] head_handle;
-  logic [7:0]  head_window;
-  logic [5:0]  head_tag;
+  logic        head_take;
+  logic        head_from_next;
+  logic        head_from_input;
+  logic        next_from_input;
 
   // ISSUE
   logic        wait_q;            // a completion lost the response port
@@ -150,38 +152,43 @@ module hc_win_ctrl (
   logic [5:0]   start_tag_q;
 
   // COMMAND QUEUE
+  // Two places: the head, which the issue logic reads straight from its
+  // flops, and the next command behind it.
   assign cmd_push = win_cmd_valid & ready_q;
-  assign head_valid = (cmd_count_q != 2'd0);
-  assign head_release = cmd_release_q[cmd_read_ptr_q];
-  assign head_handle = cmd_handle_q[cmd_read_ptr_q];
-  assign head_window = cmd_window_q[cmd_read_ptr_q];
-  assign head_tag = cmd_tag_q[cmd_read_ptr_q];
+  assign head_take = ~head_valid_q | issue;
+  assign head_from_next = head_take & next_valid_q;
+  assign head_from_input = head_take & ~next_valid_q & cmd_push;
+  assign next_from_input = cmd_push & ~head_from_input;
 
-  assign cmd_count_next = cmd_count_q + {1'b0, cmd_push} - {1'b0, issue};
+  assign cmd_count_next = {1'b0, head_valid_q} + {1'b0, next_valid_q} + {1'b0, cmd_push} - {1'b0, issue};
   assign acquires_next = acquires_q + {3'b0, cmd_push & ~win_cmd_release} - {3'b0, acquire_answered};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cmd_write_ptr_q <= 1'b0;
-      cmd_read_ptr_q <= 1'b0;
-      cmd_count_q <= 2'd0;
+      head_valid_q <= 1'b0;
+      next_valid_q <= 1'b0;
       acquires_q <= 4'd0;
       ready_q <= 1'b0;
     end else begin
-      cmd_write_ptr_q <= cmd_write_ptr_q ^ cmd_push;
-      cmd_read_ptr_q <= cmd_read_ptr_q ^ issue;
-      cmd_count_q <= cmd_count_next;
+      head_valid_q <= head_from_next | head_from_input | (head_valid_q & ~issue);
+      next_valid_q <= next_from_input | (next_valid_q & ~head_from_next);
       acquires_q <= acquires_next;
       ready_q <= (cmd_count_next != 2'd2) && (acquires_next != 4'd8);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (cmd_push) begin
-      cmd_release_q[cmd_write_ptr_q] <= win_cmd_release;
-      cmd_handle_q[cmd_write_ptr_q] <= win_cmd_handle;
-      cmd_window_q[cmd_write_ptr_q] <= win_cmd_window;
-      cmd_tag_q[cmd_write_ptr_q] <= win_cmd_tag;
+    if (head_from_next || head_from_input) begin
+      head_release_q <= next_valid_q ? next_release_q : win_cmd_release;
+      head_handle_q <= next_valid_q ? next_handle_q : win_cmd_handle;
+      head_window_q <= next_valid_q ? next_window_q : win_cmd_window;
+      head_tag_q <= next_valid_q ? next_tag_q : win_cmd_tag;
+    end
+    if (next_from_input) begin
+      next_release_q <= win_cmd_release;
+      next_handle_q <= win_cmd_handle;
+      next_window_q <= win_cmd_window;
+      next_tag_q <= win_cmd_tag;
     end
   end
 
@@ -193,9 +200,9 @@ module hc_win_ctrl (
 
   // The search result lags an allocation by two cycles, so acquires issue at
   // most every third cycle.
-  assign issue = head_valid & ~wait_q & (head_release ? release_room : ~(|alloc_recent_q));
-  assign alloc = issue & ~head_release & cand_valid_q;
-  assign full = issue & ~head_release & ~cand_valid_q;
+  assign issue = head_valid_q & ~wait_q & (head_release_q ? release_room : ~(|alloc_recent_q));
+  assign alloc = issue & ~head_release_q & cand_valid_q;
+  assign full = issue & ~head_release_q & ~cand_valid_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -209,7 +216,7 @@ module hc_win_ctrl (
   // An acquire writes FILLING and a release reads the owner. A fill that
   // completes writes VALID in a cycle in which no command uses the port.
   // The macro pins are driven from registers, because its clock is led.
-  assign dir_busy = alloc | (issue & head_release);
+  assign dir_busy = alloc | (issue & head_release_q);
   assign dir_valid_write = grant_fill & ~fill_done_error;
 
   always_ff @(posedge clk) begin
@@ -224,8 +231,8 @@ module hc_win_ctrl (
 
   always_ff @(posedge clk) begin
     if (dir_busy || dir_valid_write) begin
-      dir_addr_q <= dir_busy ? (head_release ? head_window : cand_window_q) : fill_done_window;
-      dir_wd_q <= dir_busy ? {head_handle, head_tag, FILLING} : {fill_done_handle, fill_done_tag, VALID};
+      dir_addr_q <= dir_busy ? (head_release_q ? head_window_q : cand_window_q) : fill_done_window;
+      dir_wd_q <= dir_busy ? {head_handle_q, head_tag_q, FILLING} : {fill_done_handle, fill_done_tag, VALID};
     end
   end
 
@@ -258,8 +265,8 @@ module hc_win_ctrl (
   always_ff @(posedge clk) begin
     if (alloc) begin
       start_window_q <= cand_window_q;
-      start_handle_q <= head_handle;
-      start_tag_q <= head_tag;
+      start_handle_q <= head_handle_q;
+      start_tag_q <= head_tag_q;
     end
   end
 
@@ -378,16 +385,16 @@ module hc_win_ctrl (
       a_valid_q <= 1'b0;
       r1_valid_q <= 1'b0;
     end else begin
-      a_valid_q <= issue & (head_release | full);
+      a_valid_q <= issue & (head_release_q | full);
       r1_valid_q <= a_valid_q;
     end
   end
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      a_release_q <= head_release;
-      a_window_q <= head_release ? head_window : 8'd0;
-      a_tag_q <= head_tag;
+      a_release_q <= head_release_q;
+      a_window_q <= head_release_q ? head_window_q : 8'd0;
+      a_tag_q <= head_tag_q;
     end
     if (a_valid_q) begin
       r1_release_q <= a_release_q;
