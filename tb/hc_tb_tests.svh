@@ -158,12 +158,26 @@
   endfunction
 
   // Distinct pool windows, so that the words of one bank are distinct addresses.
+  function automatic bit in_pool(int window);
+    foreach (threads.pool[i])
+      if (threads.pool[i] == window)
+        return 1;
+    return 0;
+  endfunction
+
+  // Distinct pool windows, so that the words of one bank are distinct
+  // addresses; often one bit away from the first, to catch address aliasing.
   function automatic void pick_windows(int count, output int windows [$]);
     int candidate;
     bit taken;
     windows.delete();
     while (windows.size() < count) begin
       candidate = threads.pool[$urandom_range(0, threads.pool.size() - 1)];
+      if (windows.size() != 0 && $urandom_range(0, 1) == 1) begin
+        candidate = windows[0] ^ (1 << $urandom_range(0, 7));
+        if (!in_pool(candidate))
+          continue;
+      end
       taken = 0;
       foreach (windows[i])
         if (windows[i] == candidate)
@@ -172,6 +186,28 @@
         windows.push_back(candidate);
     end
   endfunction
+
+  // Keep a base window, the eight windows one bit away from it and random others.
+  task automatic keep_diverse_pool(int count);
+    int base;
+    int keep [$];
+    int candidate;
+    base = $urandom_range(0, 255);
+    keep.push_back(base);
+    for (int k = 0; k < 8; k++)
+      keep.push_back(base ^ (1 << k));
+    while (keep.size() < count) begin
+      candidate = $urandom_range(0, 255);
+      if (!(candidate inside {keep}))
+        keep.push_back(candidate);
+    end
+    threads.pool.delete();
+    for (int w = 0; w < WINDOWS; w++)
+      if (!(w inside {keep}) && window_table.state[w] == WIN_VALID)
+        threads.pool.push_back(w);
+    empty_pool(30);
+    threads.pool = keep;
+  endtask
 
   function automatic int other_port(int port);
     return (port + 1 + $urandom_range(0, PORTS - 2)) % PORTS;
@@ -465,33 +501,39 @@
   endtask
 
   task automatic test_collide();
+    int banks [2];
     start_up();
-    fill_pool(16);
+    fill_pool(256);
     settle();
+    stale_write_then_fill(12);
+    keep_diverse_pool(32);
     pending_pair_then_two(300);
     read_before_drain(200);
     three_writers(40);
     same_word_halves(60);
     one_word_all_ports(40);
-    bank_bursts(400);
+    bank_bursts(600);
     oldest_entry_hog(4);
-    stale_write_then_fill(12);
 
-    note("Random traffic on a few words of two banks.");
-    threads.hot_window.delete();
-    threads.hot_offset.delete();
-    for (int i = 0; i < 3; i++)
-      threads.hot_window.push_back(threads.pool[i]);
-    for (int i = 0; i < 3; i++) begin
-      threads.hot_offset.push_back(2*7 + i % 2);
-      threads.hot_offset.push_back(2*12 + i % 2);
+    note("Random traffic on a few words of two banks");
+    for (int phase = 0; phase < 4; phase++) begin
+      threads.hot_window.delete();
+      threads.hot_offset.delete();
+      for (int i = 0; i < 3; i++)
+        threads.hot_window.push_back(threads.pool[i == 0 ? 0 : $urandom_range(1, 8)]);
+      banks[0] = $urandom_range(0, BANKS - 1);
+      banks[1] = $urandom_range(0, BANKS - 1);
+      for (int i = 0; i < 2; i++) begin
+        threads.hot_offset.push_back(2*banks[i]);
+        threads.hot_offset.push_back(2*banks[i] + 1);
+      end
+      threads.start_generators(GENERATE_HOT, 60, 70);
+      wait_cycles(800);
+      threads.stop_generators();
+      settle();
+      foreach (threads.hot_window[i])
+        read_window(threads.hot_window[i]);
     end
-    threads.start_generators(GENERATE_HOT, 60, 70);
-    wait_cycles(3000);
-    threads.stop_generators();
-    settle();
-    for (int i = 0; i < 3; i++)
-      read_window(threads.pool[i]);
     empty_pool();
     check_quiet();
   endtask
