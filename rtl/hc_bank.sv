@@ -264,9 +264,12 @@ module hc_bank #(
 
   // ENTRY UPDATE
   for (genvar i = 0; i < PEND_DEPTH; i++) begin : g_entry
-    logic update;
-    logic release_entry;
-    logic entry_clk;
+    logic        update;
+    logic        release_entry;
+    logic        entry_clk;
+    logic        valid_q;
+    logic [7:0]  window_q;
+    logic [63:0] data_q;
 
     assign update        = b_write && !update_block && b_index == 2'(i);
     assign release_entry = (a_fill && entry_match[i]) || (drain_go && a_index == 2'(i));
@@ -277,10 +280,6 @@ module hc_bank #(
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
-
-    logic        valid_q;
-    logic [7:0]  window_q;
-    logic [63:0] data_q;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

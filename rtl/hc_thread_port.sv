@@ -86,19 +86,20 @@ module hc_thread_port #(
 
   // ENQUEUE AND DEQUEUE
   logic                   accept;
+  logic [15:0]            request_bank;      // one-hot
   logic [QUEUE_DEPTH-1:0] free_slot;
   logic [QUEUE_DEPTH-1:0] leave;
   logic [QUEUE_DEPTH-1:0] valid_next;
-
-  logic [15:0] request_bank;
+  logic                   granted;
+  logic                   one_free;
 
   assign accept = req_valid && req_ready;
+  assign leave  = accepted;
 
   always_comb begin
     request_bank = '0;
     request_bank[req_offset[4:1]] = 1'b1;
   end
-  assign leave  = accepted;
 
   // Lowest free slot
   always_comb begin
@@ -113,13 +114,10 @@ module hc_thread_port #(
 
   assign valid_next = (entry_valid & ~leave) | (free_slot & {QUEUE_DEPTH{accept}});
 
-  // A bank grant always finds an entry, so one entry leaves whenever any bank picked this port.
-  logic granted;
-  logic three_valid;       // one slot free
-
-  assign granted = |bank_grant;
-
-  assign three_valid = (&(entry_valid | free_slot)) && !(&entry_valid);
+  // A bank grant always finds an entry, so one entry leaves whenever any bank picked this
+  // port, and ready is derived from that early signal rather than from the accept.
+  assign granted  = |bank_grant;
+  assign one_free = (&(entry_valid | free_slot)) && !(&entry_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -127,7 +125,7 @@ module hc_thread_port #(
       req_ready <= 1'b0;
     end else begin
       entry_valid <= valid_next;
-      req_ready <= granted || !((&entry_valid) || (three_valid && accept));
+      req_ready <= granted || !((&entry_valid) || (one_free && accept));
     end
   end
 
