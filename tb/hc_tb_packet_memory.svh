@@ -6,7 +6,9 @@ typedef enum int {
   INJECT_SINGLES,      // one bit in each of a random set of words
   INJECT_SINGLES_ALL,  // one bit in every word
   INJECT_DOUBLE,       // two bits of one word, single-bit errors elsewhere
-  INJECT_DOUBLE_ALL    // two bits of every word
+  INJECT_DOUBLE_ALL,   // two bits of every word
+  INJECT_DOUBLE_ONLY,  // two bits of one word, every other word clean
+  INJECT_DOUBLE_CHECK  // two check bits of one word
 } inject_e;
 
 typedef struct {
@@ -185,6 +187,7 @@ class hc_packet_memory;
 
   function void inject(inject_e kind, ref pm_beat_t beat);
     int double_word;
+    int first;
     beat.double_error = 0;
     beat.single_errors = 0;
     case (kind)
@@ -213,6 +216,17 @@ class hc_packet_memory;
       INJECT_DOUBLE_ALL: begin
         for (int k = 0; k < 8; k++)
           flip_two(beat.data, beat.ecc, k);
+        beat.double_error = 1;
+      end
+      INJECT_DOUBLE_ONLY: begin
+        flip_two(beat.data, beat.ecc, $urandom_range(0, 7));
+        beat.double_error = 1;
+      end
+      INJECT_DOUBLE_CHECK: begin
+        double_word = $urandom_range(0, 7);
+        first = $urandom_range(64, 71);
+        flip(beat.data, beat.ecc, double_word, first);
+        flip(beat.data, beat.ecc, double_word, 64 + (first - 64 + 1 + int'($urandom_range(0, 6))) % 8);
         beat.double_error = 1;
       end
       default: ;

@@ -235,7 +235,7 @@
     longint at_edge;
     for (int n = 0; n < repeats; n++) begin
       pick_windows(3, windows);
-      bank = $urandom_range(0, BANKS - 1);
+      bank = n % BANKS;
       x = word_in_bank(bank, windows[0]);
       y = word_in_bank(bank, windows[1]);
       z = word_in_bank(bank, windows[2]);
@@ -272,7 +272,7 @@
     longint at_edge;
     for (int n = 0; n < repeats; n++) begin
       pick_windows(3, windows);
-      bank = $urandom_range(0, BANKS - 1);
+      bank = n % BANKS;
       x = word_in_bank(bank, windows[0]);
       y = word_in_bank(bank, windows[1]);
       z = word_in_bank(bank, windows[2]);
@@ -306,7 +306,7 @@
     word_t word;
     for (int n = 0; n < repeats; n++) begin
       pick_windows(4, windows);
-      bank = $urandom_range(0, BANKS - 1);
+      bank = n % BANKS;
       for (int i = 0; i < 4; i++)
         words[i] = word_in_bank(bank, windows[i]);
       // Both halves of one 64-bit word now and then.
@@ -343,7 +343,7 @@
     word_t high;
     for (int n = 0; n < repeats; n++) begin
       window = threads.pool[$urandom_range(0, threads.pool.size() - 1)];
-      bank = n == 0 ? 3 : $urandom_range(0, BANKS - 1);
+      bank = n == 0 ? 3 : n % BANKS;
       low.window = window;
       low.offset = 2*bank;
       high.window = window;
@@ -419,7 +419,7 @@
     longint at_edge;
     for (int n = 0; n < repeats; n++) begin
       pick_windows(3, windows);
-      bank = $urandom_range(0, BANKS - 1);
+      bank = n % BANKS;
       x = word_in_bank(bank, windows[0]);
       y = word_in_bank(bank, windows[1]);
       z = word_in_bank(bank, windows[2]);
@@ -462,7 +462,7 @@
       release_window(target, commands.window_tag[target], status);
       expect_status("release before the stale write", status, STATUS_OK);
       other = threads.pool[$urandom_range(0, threads.pool.size() - 1)];
-      bank = $urandom_range(0, BANKS - 1);
+      bank = n % BANKS;
       half = bank / 8;
 
       threads.generate_mode = GENERATE_HOT;
@@ -710,6 +710,28 @@
     csr_write(REG_UNCORRECTED, 32'h0, 4'h1);
     check_quiet();
     csr_write(REG_OVERFLOW, 32'h0000_0003, 4'h1);
+    check_quiet();
+
+    note("Random re-read plans, several acquires in flight");
+    for (int round = 0; round < 10; round++) begin
+      set_reread_limit(round % 4);
+      ids.delete();
+      for (int i = 0; i < 6; i++) begin
+        handle = next_handle();
+        for (int h = 0; h < 2; h++)
+          for (int r = $urandom_range(0, round % 4 + 1); r > 0; r--)
+            packet_memory.add_plan(handle, h, inject_e'($urandom_range(INJECT_DOUBLE, INJECT_DOUBLE_CHECK)));
+        ids.push_back(commands.push_acquire(handle, commands.fresh_tag()));
+        wait_cycles($urandom_range(0, 3));
+      end
+      foreach (ids[i])
+        wait_command(ids[i]);
+      packet_memory.plan.delete();
+      take_new_windows();
+      foreach (threads.pool[i])
+        read_window(threads.pool[i]);
+      empty_pool(50);
+    end
     check_quiet();
 
     note("Random errors under thread traffic");
