@@ -513,7 +513,7 @@
     same_word_halves(60);
     one_word_all_ports(40);
     bank_bursts(600);
-    oldest_entry_hog(4);
+    oldest_entry_hog(16);
 
     note("Random traffic on a few words of two banks");
     for (int phase = 0; phase < 4; phase++) begin
