@@ -40,6 +40,13 @@ module hc_access #(
   output logic [127:0] write_grant_window
 );
 
+  // CLAIMED HALVES
+  // A claim takes its banks in the cycle in which it is valid.
+  logic [1:0] claimed_half;
+
+  assign claimed_half[0] = (fill_claim_valid && !fill_claim_half) || (wb_claim_valid && !wb_claim_half);
+  assign claimed_half[1] = (fill_claim_valid && fill_claim_half) || (wb_claim_valid && wb_claim_half);
+
   // PORTS
   logic [7:0][15:0] read_request;
   logic [7:0][15:0] write_request;
@@ -70,6 +77,7 @@ module hc_access #(
       .read_request    (read_request[p]),
       .write_request   (write_request[p]),
       .bank_grant      (bank_grant[p]),
+      .claimed_half    (claimed_half),
       .accepted_bank   (accepted_bank[p]),
       .present_window  (present_window[p]),
       .present_half    (present_half[p]),
@@ -107,10 +115,7 @@ module hc_access #(
     .present_half     (present_half),
     .present_wdata    (present_wdata),
     .present_be       (present_be),
-    .fill_claim_valid (fill_claim_valid),
-    .fill_claim_half  (fill_claim_half),
-    .wb_claim_valid   (wb_claim_valid),
-    .wb_claim_half    (wb_claim_half),
+    .claimed_half     (claimed_half),
     .request_valid    (request_valid),
     .request_write    (request_write),
     .request_drain    (request_drain),

@@ -18,12 +18,8 @@ module hc_req_xbar #(
   input  logic [7:0][31:0]  present_wdata,
   input  logic [7:0][3:0]   present_be,
 
-  // CLAIMS
-  // A claim takes its banks in the cycle in which it is valid.
-  input  logic              fill_claim_valid,
-  input  logic              fill_claim_half,
-  input  logic              wb_claim_valid,
-  input  logic              wb_claim_half,
+  // bank halves taken by claims in this cycle
+  input  logic [1:0]        claimed_half,
 
   // GRANTED REQUESTS
   output logic [15:0]       request_valid,
@@ -43,7 +39,7 @@ module hc_req_xbar #(
     // CLAIM
     logic claim;
 
-    assign claim = (fill_claim_valid && fill_claim_half == (b >= 8)) || (wb_claim_valid && wb_claim_half == (b >= 8));
+    assign claim = claimed_half[b / 8];
 
     // STAGE 1 REGISTER
     logic       thread_q;
@@ -168,8 +164,8 @@ module hc_req_xbar #(
     assign drain_any = |drainable;
 
     // ROUND ROBIN OVER PORTS
-    // The pointer moves past the port picked. A claim arrives late in the cycle, so it cancels
-    // the pick rather than mask the requests.
+    // The pointer moves past the port picked. A claim arrives late in the cycle, so it voids
+    // the pick rather than mask the requests, and the ports see the claims themselves.
     logic [7:0] requests;
     logic [7:0] priority_mask;     // ports after the last one picked
     logic [7:0] masked;
@@ -199,7 +195,7 @@ module hc_req_xbar #(
     always_comb begin
       picked_write = 1'b0;
       for (int p = 0; p < 8; p++) begin
-        bank_grant[p][b] = pick[p] && !claim;
+        bank_grant[p][b] = pick[p];
         picked_write = picked_write | (pick[p] & write_request[p][b]);
       end
     end

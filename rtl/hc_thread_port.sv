@@ -19,6 +19,7 @@ module hc_thread_port #(
   output logic [15:0] read_request,      // banks whose oldest entry of this port is a read
   output logic [15:0] write_request,     // banks whose oldest entry of this port is a write
   input  logic [15:0] bank_grant,        // banks that picked this port
+  input  logic [1:0]  claimed_half,      // bank halves taken by claims in this cycle
   output logic [15:0] accepted_bank,     // one-hot, the bank whose grant this port took at the last edge
 
   // entry granted at the last edge, still held in its slot
@@ -40,6 +41,7 @@ module hc_thread_port #(
   logic [QUEUE_DEPTH-1:0]                  entry_write;
   logic [QUEUE_DEPTH-1:0][7:0]             entry_window;
   logic [QUEUE_DEPTH-1:0][15:0]            entry_bank;        // one-hot
+  logic [QUEUE_DEPTH-1:0]                  entry_upper;       // bank in half 1
   logic [QUEUE_DEPTH-1:0]                  entry_half;
   logic [QUEUE_DEPTH-1:0][31:0]            entry_wdata;
   logic [QUEUE_DEPTH-1:0][3:0]             entry_be;
@@ -69,19 +71,40 @@ module hc_thread_port #(
   end
 
   // ACCEPT
-  // Of the banks that picked this port, the one that serves its oldest entry is taken.
+  // Of the banks that picked this port, the one that serves its oldest entry is taken. A
+  // claim arrives late in the cycle and voids the picks of its half, so the oldest candidate
+  // overall and of each half are found first and the claims only choose among them.
+  logic [QUEUE_DEPTH-1:0] oldest_any;
+  logic [QUEUE_DEPTH-1:0] oldest_lower;
+  logic [QUEUE_DEPTH-1:0] oldest_upper;
+
   always_comb begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       granted_entry[i] = head[i] && (|(bank_grant & entry_bank[i]));
     end
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      accepted[i] = granted_entry[i];
+      oldest_any[i] = granted_entry[i];
+      oldest_lower[i] = granted_entry[i] && !entry_upper[i];
+      oldest_upper[i] = granted_entry[i] && entry_upper[i];
       for (int j = 0; j < QUEUE_DEPTH; j++) begin
         if (j != i && granted_entry[j] && older[j][i]) begin
-          accepted[i] = 1'b0;
+          oldest_any[i] = 1'b0;
+          if (entry_upper[j] == entry_upper[i]) begin
+            oldest_lower[i] = 1'b0;
+            oldest_upper[i] = 1'b0;
+          end
         end
       end
     end
+  end
+
+  always_comb begin
+    case (claimed_half)
+      2'b00:   accepted = oldest_any;
+      2'b01:   accepted = oldest_upper;
+      2'b10:   accepted = oldest_lower;
+      default: accepted = '0;
+    endcase
   end
 
   // ENQUEUE AND DEQUEUE
@@ -114,9 +137,17 @@ module hc_thread_port #(
 
   assign valid_next = (entry_valid & ~leave) | (free_slot & {QUEUE_DEPTH{accept}});
 
-  // A bank grant always finds an entry, so one entry leaves whenever any bank picked this
-  // port, and ready is derived from that early signal rather than from the accept.
-  assign granted  = |bank_grant;
+  // An entry leaves whenever a half with a candidate is free of claims, and ready is derived
+  // from that early signal rather than from the accept.
+  always_comb begin
+    case (claimed_half)
+      2'b00:   granted = |granted_entry;
+      2'b01:   granted = |(granted_entry & entry_upper);
+      2'b10:   granted = |(granted_entry & ~entry_upper);
+      default: granted = 1'b0;
+    endcase
+  end
+
   assign one_free = (&(entry_valid | free_slot)) && !(&entry_valid);
 
   always_ff @(posedge clk) begin
@@ -155,6 +186,7 @@ module hc_thread_port #(
     logic [7:0]  window_q;
     logic [15:0] bank_q;
     logic        half_q;
+    logic        upper_q;
     logic [31:0] wdata_q;
     logic [3:0]  be_q;
     logic [5:0]  tag_q;
@@ -171,6 +203,7 @@ module hc_thread_port #(
       window_q <= req_window;
       bank_q   <= request_bank;
       half_q   <= req_offset[0];
+      upper_q  <= req_offset[4];
       wdata_q  <= req_wdata;
       be_q     <= req_be;
       tag_q    <= req_tag;
@@ -180,6 +213,7 @@ module hc_thread_port #(
     assign entry_window[i] = window_q;
     assign entry_bank[i]   = bank_q;
     assign entry_half[i]   = half_q;
+    assign entry_upper[i]  = upper_q;
     assign entry_wdata[i]  = wdata_q;
     assign entry_be[i]     = be_q;
     assign entry_tag[i]    = tag_q;
