@@ -128,8 +128,8 @@ module hc_req_xbar #(
     assign write_index = stage_hit ? hit_index : free_index;
 
     // OPEN BANKS
-    // With the buffer full and nothing drainable (PEND_DEPTH 1 only), writes wait one slot
-    // rather than be checked for a hit.
+    // A full buffer drains first. When the only entry counted is the one of the write in
+    // stage 1 (PEND_DEPTH 1), reads pass and writes wait a slot rather than be checked for a hit.
     logic full;
     logic drain_first;
 
@@ -243,7 +243,7 @@ module hc_req_xbar #(
       end
     end
 
-    // STAGE 1 REGISTER
+    // STAGE 1 LOAD
     logic request_clk;
 
     hc_clock_gate u_request_gate (
