@@ -83,7 +83,7 @@ place-report: $(RESULTS)/3_place.odb
 # The picture is committed, so it must stay small.
 LAYOUT_PICTURE := runs/placement.png
 layout-picture: $(RESULTS)/3_place.odb
-	LAYOUT_ODB=$< LAYOUT_PNG=$(CURDIR)/$(LAYOUT_PICTURE) LAYOUT_WIDTH=640 QT_QPA_PLATFORM=offscreen \
+	LAYOUT_ODB=$< LAYOUT_PNG=$(CURDIR)/$(LAYOUT_PICTURE) LAYOUT_WIDTH=600 QT_QPA_PLATFORM=offscreen \
 	    openroad -gui -no_init flow/save_layout.tcl > $(FLOW_WORK)/layout_picture.log 2>&1
 	test $$(stat -c %s $(LAYOUT_PICTURE)) -lt 300000
 

@@ -64,6 +64,10 @@ export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
 export PLACE_DENSITY         = 0.60
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 
+# REPORTS
+# Metrics reports take minutes a stage here; the project's own reports stand in for them.
+export SKIP_REPORT_METRICS = 1
+
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
