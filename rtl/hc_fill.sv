@@ -116,6 +116,10 @@ module hc_fill (
   logic [511:0] check_data_q;
   logic         check_clean_q;
   logic         claim;
+  logic         claim_q;
+  logic         check_valid_next;
+  logic         check_clean_next;
+  logic         check_half_next;
   logic         check_leave;
   logic         check_free;
   logic         retire;
@@ -358,7 +362,21 @@ module hc_fill (
   // CHECK REGISTER
   // The decoders end in this register, and a clean beat claims its banks
   // from it when the scheduler opens its half, at most one cycle later.
-  assign claim = check_valid_q & check_clean_q & (check_half_q == claim_half);
+  // The claim is decided a cycle ahead and held in a flop, because it fans
+  // out to all sixteen bank arbiters at the end of their cycle.
+  assign check_valid_next = pop | (check_valid_q & ~check_leave);
+  assign check_clean_next = pop ? head_clean : check_clean_q;
+  assign check_half_next = pop ? head_half : check_half_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      claim_q <= 1'b0;
+    end else begin
+      claim_q <= check_valid_next & check_clean_next & (check_half_next != claim_half);
+    end
+  end
+
+  assign claim = claim_q;
   assign check_leave = check_valid_q & (claim | ~check_clean_q);
   assign check_free = ~check_valid_q | check_leave;
   assign retire = check_leave & check_match_q;
