@@ -1,6 +1,3 @@
-# Holds a placed database and the flow's settings to the floorplan and scan targets.
-# Usage: CHECK_ODB=<db> CHECK_CONFIGS="flow/config.mk [override.mk ...]" openroad -exit -no_init check_floorplan.tcl
-
 set ::failures 0
 proc verdict {name ok detail} {
     if {$ok} {

@@ -1,5 +1,4 @@
 #!/bin/bash
-# The floorplan check must pass on the placed design and fail on each broken input.
 set -u
 cd "$(dirname "$0")/.."
 odb=${1:?placed database}
