@@ -115,14 +115,21 @@ module hc_fill (
   logic [7:0]   check_single_q;
   logic [511:0] check_data_q;
   logic         check_clean_q;
-  logic         claim;
-  logic         claim_q;
-  logic         check_valid_next;
-  logic         check_clean_next;
-  logic         check_half_next;
   logic         check_leave;
   logic         check_free;
   logic         retire;
+
+  // SEND REGISTER
+  logic         send_clk;
+  logic         send_valid_q;
+  logic [7:0]   send_window_q;
+  logic         send_half_q;
+  logic [2:0]   send_slot_q;
+  logic [511:0] send_data_q;
+  logic         send_free;
+  logic         move;
+  logic         claim;
+  logic         claim_q;
   logic [3:0]   single_count;
   logic [3:0]   corrected_add_q;
   logic         uncorrected_add_q;
@@ -175,8 +182,9 @@ module hc_fill (
     end
   end
 
-  // Half states change on a start, a read sent and a beat retired. The
-  // three never meet on one half.
+  // Half states change on a start, a read sent, a beat retired from the
+  // check register and a beat claimed from the send register. No two of
+  // them meet on one half.
   always_ff @(posedge clk) begin
     if (start_valid) begin
       state_q[start_slot][0] <= NEED;
@@ -188,7 +196,7 @@ module hc_fill (
       state_q[read_slot][read_half] <= OUT;
     end
     if (claim) begin
-      state_q[check_slot_q][check_half_q] <= DONE;
+      state_q[send_slot_q][send_half_q] <= DONE;
     end
     if (retire && check_double_q) begin
       if (retries_q[check_slot_q][check_half_q] < reread_limit) begin
@@ -360,24 +368,10 @@ module hc_fill (
   assign head_clean = head_match & ~(|head_double);
 
   // CHECK REGISTER
-  // The decoders end in this register, and a clean beat claims its banks
-  // from it when the scheduler opens its half, at most one cycle later.
-  // The claim is decided a cycle ahead and held in a flop, because it fans
-  // out to all sixteen bank arbiters at the end of their cycle.
-  assign check_valid_next = pop | (check_valid_q & ~check_leave);
-  assign check_clean_next = pop ? head_clean : check_clean_q;
-  assign check_half_next = pop ? head_half : check_half_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      claim_q <= 1'b0;
-    end else begin
-      claim_q <= check_valid_next & check_clean_next & (check_half_next != claim_half);
-    end
-  end
-
-  assign claim = claim_q;
-  assign check_leave = check_valid_q & (claim | ~check_clean_q);
+  // The decoders end in this register. A clean beat moves on to the send
+  // register, and a beat with a double error retires from here.
+  assign move = check_valid_q & check_clean_q & send_free;
+  assign check_leave = check_valid_q & (~check_clean_q | send_free);
   assign check_free = ~check_valid_q | check_leave;
   assign retire = check_leave & check_match_q;
 
@@ -405,6 +399,37 @@ module hc_fill (
     end else begin
       check_valid_q <= pop | (check_valid_q & ~check_leave);
     end
+  end
+
+  // SEND REGISTER
+  // A clean beat claims its banks from here when the scheduler opens its
+  // half. The claim is a flop decided from the two registers' flops alone,
+  // because it fans out to all sixteen bank arbiters.
+  assign claim = claim_q;
+  assign send_free = ~send_valid_q | claim;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      send_valid_q <= 1'b0;
+      claim_q <= 1'b0;
+    end else begin
+      send_valid_q <= move | (send_valid_q & ~claim);
+      claim_q <= move ? (check_half_q != claim_half) : (send_valid_q & ~claim & (send_half_q != claim_half));
+    end
+  end
+
+  hc_clock_gate u_send_gate (
+    .clk         (clk),
+    .enable      (move),
+    .test_enable (scan_en),
+    .gated_clk   (send_clk)
+  );
+
+  always_ff @(posedge send_clk) begin
+    send_window_q <= check_window_q;
+    send_half_q <= check_half_q;
+    send_slot_q <= check_slot_q;
+    send_data_q <= check_data_q;
   end
 
   // ERROR COUNTS
@@ -461,9 +486,9 @@ module hc_fill (
   assign pm_rd_window = rd_window_q;
   assign pm_fill_credit = fill_credit_q;
   assign fill_claim_valid = claim;
-  assign fill_claim_half = check_half_q;
-  assign fill_claim_window = check_window_q;
-  assign fill_claim_data = check_data_q;
+  assign fill_claim_half = send_half_q;
+  assign fill_claim_window = send_window_q;
+  assign fill_claim_data = send_data_q;
   assign corrected_add = corrected_add_q;
   assign uncorrected_add = uncorrected_add_q;
   assign read_credits = rd_credits_q;
