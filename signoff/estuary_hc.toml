@@ -31,3 +31,16 @@ scheme = "reset"
 from = ["rst_core_n", "rst_csr_n"]
 modes = ["func"]
 reason = "both reset inputs are asynchronous pins and pass a two-flop synchronizer"
+
+# Scan ports have no functional use: in func mode scan_en is held at 0, so
+# these budgets only keep every port constrained.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches join the register-domain and core-domain parts of a scan chain"
