@@ -104,17 +104,17 @@ module hc_fill (
   logic [7:0]   head_slot_hit;
   logic         head_match;
   logic [2:0]   head_slot;
-  logic         head_clean;
   logic         check_clk;
   logic         check_valid_q;
   logic [7:0]   check_window_q;
   logic         check_half_q;
   logic [2:0]   check_slot_q;
   logic         check_match_q;
-  logic         check_double_q;
+  logic [7:0]   check_double_q;
+  logic         check_double;
   logic [7:0]   check_single_q;
   logic [511:0] check_data_q;
-  logic         check_clean_q;
+  logic         check_clean;
   logic         check_leave;
   logic         check_free;
   logic         retire;
@@ -198,7 +198,7 @@ module hc_fill (
     if (claim) begin
       state_q[send_slot_q][send_half_q] <= DONE;
     end
-    if (retire && check_double_q) begin
+    if (retire && check_double) begin
       if (retries_q[check_slot_q][check_half_q] < reread_limit) begin
         state_q[check_slot_q][check_half_q] <= NEED;
         retries_q[check_slot_q][check_half_q] <= retries_q[check_slot_q][check_half_q] + 4'd1;
@@ -365,13 +365,16 @@ module hc_fill (
   end
 
   assign head_match = |head_slot_hit;
-  assign head_clean = head_match & ~(|head_double);
 
   // CHECK REGISTER
   // The decoders end in this register. A clean beat moves on to the send
   // register, and a beat with a double error retires from here.
-  assign move = check_valid_q & check_clean_q & send_free;
-  assign check_leave = check_valid_q & (~check_clean_q | send_free);
+  // The word flags are combined here, a cycle after the decoders, because
+  // the decoders sit beside their pins along the south edge.
+  assign check_double = |check_double_q;
+  assign check_clean = check_match_q & ~check_double;
+  assign move = check_valid_q & check_clean & send_free;
+  assign check_leave = check_valid_q & (~check_clean | send_free);
   assign check_free = ~check_valid_q | check_leave;
   assign retire = check_leave & check_match_q;
 
@@ -387,8 +390,7 @@ module hc_fill (
     check_half_q <= head_half;
     check_slot_q <= head_slot;
     check_match_q <= head_match;
-    check_double_q <= |head_double;
-    check_clean_q <= head_clean;
+    check_double_q <= head_double;
     check_single_q <= head_single;
     check_data_q <= head_corrected;
   end
@@ -445,8 +447,8 @@ module hc_fill (
       corrected_add_q <= 4'd0;
       uncorrected_add_q <= 1'b0;
     end else begin
-      corrected_add_q <= (retire && !check_double_q) ? single_count : 4'd0;
-      uncorrected_add_q <= retire & check_double_q;
+      corrected_add_q <= (retire && !check_double) ? single_count : 4'd0;
+      uncorrected_add_q <= retire & check_double;
     end
   end
 
