@@ -89,4 +89,31 @@ The review recomputed the area, the outline, the zone heights, the pins per edge
 Model findings
 --------------
 
-The counterexamples of the window protocol model and the bank pipeline model are listed in the models' note. The model results are not yet recorded here. Until ``make model`` has run both models to completion and every counterexample has a bench case, the model entries in the table above are planned coverage rather than results.
+``make model`` ran both models to completion with every fix in (window protocol model 5.7 million states in 111 s, bank pipeline model at ``PEND_DEPTH`` 1 and 2 in 205 s together). With each fix reverted the model fails, and the shortest trace is kept as a text case under tests/cases/model. The findings below are new.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - Case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - M1. With only the O4 fix, a waiting write can starve for good: at ``PEND_DEPTH`` 1 one port writing the pending word every third cycle keeps it from ever getting an entry.
+     - serious
+     - While a write waits for a free entry, the arbiter grants no write. The RTL arbiter grants no write while its buffer is full, which has the same effect but is not the structure the model checks.
+     - bank pipeline model (wait bound 13 cycles at one bank), ``+test=collide`` (O4 case with a bound of 64 cycles)
+   * - M2. A fill that freed a pending entry at once left the grant-time count one too high for good.
+     - serious
+     - A cleared entry keeps its place in the count until a drain is granted for it, and that drain frees it without writing the SRAM.
+     - bank pipeline model, ``+test=collide``
+   * - M3. A write to an address with a fill in flight was counted as a hit on the entry that the fill would clear.
+     - serious
+     - The youngest operation in flight at the address decides the hit: a write means a hit, a fill or a granted drain means a miss.
+     - bank pipeline model, ``+test=collide``
+   * - M4. The plan did not say whether a fill or the write in B wins at one edge.
+     - minor
+     - The fill clears after the write in B has updated its entry, so a write accepted just before a fill never survives it.
+     - bank pipeline model, ``+test=collide`` (L4 case)
+
+The bank pipeline model follows the plan's arbiter, which reads the bank's entry table. The RTL arbiter keeps its own copy of the entries and gives out the entry index at the grant, so its structure is not what the model checked. The bench cases above run on the RTL, and a model of the RTL's own arbiter is still to be written.

@@ -76,7 +76,7 @@ port                 width  dir  meaning
 ``thr_rsp_data``     32     out  read data, or 0 for a write
 ===================  =====  ===  =========================================================
 
-A request is accepted at an edge where ``thr_req_valid`` and ``thr_req_ready`` are both high. Every accepted request, read or write, returns exactly one response with its tag. A write's response means that the write is visible to every later read. The byte enables of a read are ignored. A write with no byte enable set changes nothing and still responds.
+A request is accepted at an edge where ``thr_req_valid`` and ``thr_req_ready`` are both high. Every accepted request, read or write, returns exactly one response with its tag. A write's response means that the write is visible to every later read. The byte enables of a read are ignored. A write with no byte enable set changes nothing and still responds, and it marks its half of the window dirty like any other write.
 
 Each port has a queue of four requests. ``thr_req_ready`` is registered and is high exactly when the queue has a free place at the next edge, taking the requests leaving the queue in this cycle into account.
 
@@ -105,6 +105,14 @@ Threads are expected to access only windows that they hold and that are valid. T
 - A window being released: a write whose response came before the release command was accepted is written back. A later write may or may not be written back, and is lost when the window is freed.
 
 No access to one window ever changes another window.
+
+Rules for thread software
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice checks neither of these, and the guarantees above rest on both:
+
+- A handle is held in at most one window at a time, except where two acquires of one handle are wanted (see Acquire).
+- A thread stops writing a window once it has sent its release, and waits for the responses of its writes before it sends the release.
 
 Window command port
 -------------------
@@ -135,7 +143,7 @@ Acquire
 3. Each fill beat is checked as it lands (see Error correction). A beat with no error, or with single-bit errors only, is corrected and written into its eight banks. A beat with a double-bit error in any word is discarded and read again.
 4. When both halves have landed cleanly, the window becomes VALID and the response is OK with the window number.
 
-If no window is free when the acquire is accepted, the response is FULL, with window 0, and nothing else happens.
+If no window is free when the acquire is accepted, the response is FULL, with window 0, and nothing else happens. A window that is filling or writing back is not free. A window freed by a response (release OK or acquire ERROR) is free for an acquire accepted after that response, and may or may not be free for one accepted in the same cycle.
 
 A half is read again at most ``CONTROL.REREAD_LIMIT`` times (default 3). When a half fails once more after its last re-read, the acquire has failed: once no read of either half is outstanding, the response is ERROR with the window number and the window is freed. An acquire with limit 0 fails at its first double-bit error.
 
@@ -200,7 +208,7 @@ write (``pm_wr``)         16            the slice; one per ``pm_wr_valid``
 fill (``pm_fill``)        4             packet memory; one per ``pm_fill_valid``
 ========================  ============  =======================================================
 
-- Packet memory may return fill beats in any order. A fill beat must answer an earlier read with the same window and half.
+- Packet memory may return fill beats in any order. A fill beat must answer an earlier read with the same window and half. A beat that answers no outstanding read is dropped, is not counted, and still returns its fill credit.
 - Packet memory returns write credits in the order in which the beats were sent, and returns a write credit only when that beat is visible to every read that packet memory accepts afterwards. The slice holds a release's OK until then.
 - ``pm_fill_credit`` pulses once for every fill beat that the slice has taken from its intake buffer. Packet memory sends a fill beat only while it holds a fill credit.
 - Packet memory must not return more credits than were used.
@@ -270,7 +278,7 @@ port               width  dir  meaning
 ``csr_phase``      1      out  toggles on every ``csr_clk`` edge
 =================  =====  ===  ================================================
 
-The write address and the write data may arrive in either order or together. The slave takes one write and one read at a time: after it has taken a write address and its data it responds on b, and takes the next write only after the response has been accepted. The same holds for reads on r. A read and a write can be in progress together. A write to an unmapped address is ignored and answered SLVERR; a read of one returns 0 and SLVERR. Writes honour the byte strobes.
+The write address and the write data may arrive in either order or together. The slave takes one write and one read at a time: after it has taken a write address and its data it responds on b, and takes the next write only after the response has been accepted. The same holds for reads on r. A read and a write can be in progress together. A write to an unmapped address (0x18 and above) is ignored and answered SLVERR, and a read of one returns 0 and SLVERR. A write to ``ID`` or ``STATUS`` is ignored and answered OKAY. Writes honour the byte strobes, so the clears of ``CORRECTED``, ``UNCORRECTED`` and ``OVERFLOW`` act only with ``wstrb[0]`` set.
 
 Registers
 ~~~~~~~~~
