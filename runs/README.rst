@@ -1,0 +1,57 @@
+Runs
+====
+
+Each row is one flow run of ``estuary_hc`` at the slow corner (SS, 0.63 V, 100 C) with ideal clocks, scan flops, clock gates, 5% OCV derates and 25 ps setup uncertainty. Timing before the clock tree is an estimate from placement parasitics. The records below say what each run decided.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps, fast)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - P1
+     - before 775bcd7
+     - floorplan
+     - -414
+     - not read
+     - not read
+     - not reached
+     - not reached
+     - not read
+   * - P2
+     - 775bcd7
+     - detailed placement
+     - -70.3
+     - -138.6
+     - -16.5
+     - not reached
+     - not reached
+     - 23,415 (cells and macros)
+   * - P3
+     - 8ef0b96
+     - detailed placement
+     - -53.0
+     - -308.9
+     - -15.5
+     - not reached
+     - not reached
+     - 23,563 (cells and macros)
+   * - P4
+     - 51ee2bb
+     - detailed placement
+     - -24.3
+     - -274.8
+     - -15.0
+     - not reached
+     - not reached
+     - 23,563 (cells and macros)
+
+Hold is read before the clock tree and without hold repair, so it only shows that hold repair will be needed.
+
+Records: `Trial synthesis and PEND_DEPTH <trial_synthesis.rst>`_, `Placement timing <placement_timing.rst>`_.
