@@ -20,8 +20,8 @@ else
   RTL_FILES := $(VERILOG_FILES)
 endif
 
-.PHONY: all synth floorplan global-place place place-report layout-picture ci-flow cts route final model \
-        check-floorplan test-floorplan-check ci clean-flow
+.PHONY: all synth floorplan global-place place place-report layout-picture ci-flow cts cts-report route \
+        final model check-floorplan test-floorplan-check ci clean-flow
 all: place
 
 # CONFIGURATION SECTIONS
@@ -100,8 +100,24 @@ test-floorplan-check: $(RESULTS)/3_3_place_gp.odb
 ci:
 	scripts/ci.sh
 
+# CLOCK TREE
+# Eight threads from the clock tree on.
+CTS_CORES := 8
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(SECTIONS)/clock_tree.mk flow/clock_tree.tcl flow/clock_repair.tcl \
+                      flow/flow.sdc constraints/func.sdc
+	$(ORFS) NUM_CORES=$(CTS_CORES) do-4_1_cts do-4_cts
+
+cts: $(RESULTS)/4_cts.odb
+
+# One corner a session, since a second loaded corner mixes into generated clocks' latencies.
+cts-report: $(RESULTS)/4_cts.odb
+	for corner in slow fast; do \
+	    $(ORFS) NUM_CORES=$(CTS_CORES) CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/report_clock_tree.tcl \
+	        RUN_LOG_NAME_STEM=4_cts_report_$$corner run || exit 1; \
+	done
+
 # LATER STAGES
-cts route final:
+route final:
 	@echo "$@: not built yet" >&2; exit 1
 
 model:

@@ -64,6 +64,20 @@ export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
 export PLACE_DENSITY         = 0.60
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 
+# CLOCK TREE
+# The tree is BUFx12 throughout and estimated on M5, since the platform's clock wire (51 ohm/um) is M1-like.
+# The root nets get no non-default rule, which has stopped repair after the tree (ODB-0445).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L -apply_ndr none
+export PRE_CTS_TCL  = $(PROJECT_ROOT)/flow/clock_tree.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/clock_repair.tcl
+
+# Port delays follow the tree, so the hook reads the SDC again once the tree is built; the flow has unset
+# SDC_FILE by then.
+export SKIP_CTS_REPAIR_TIMING = 1
+export TIMING_SDC             = $(PROJECT_ROOT)/flow/flow.sdc
+export HOLD_SLACK_MARGIN      = 5
+
 # REPORTS
 # Metrics reports take minutes a stage here; the project's own reports stand in for them.
 export SKIP_REPORT_METRICS = 1
