@@ -1,0 +1,128 @@
+Clock tree
+==========
+
+Run P5 builds the clock tree on the P4 placement (RTL 51ee2bb) with ``make cts`` and reads it with ``make cts-report``. The tree is BUFx12 (LVT) throughout, estimated on M5 (19 ohm/um, against the platform's 51 ohm/um clock wire). The 17 SRAM clock pins are taken off the clock net before ``clock_tree_synthesis``, and each is hung afterwards on a BUFx12 of its own beside the pin, fed from the register tree one stage above the nearest leaf. The hook then reads the SDC again with ``::clock_tree_built`` set, so that the port delays count from the built tree, and runs ``repair_timing`` for setup, then for hold with a 5 ps margin, and ``detailed_placement``. Both corners are loaded during repair.
+
+Results
+-------
+
+The figures below are from ``make cts-report``, which loads one corner at a time and estimates parasitics from placement. Clock arrivals are the early and late arrival of the rising edge at every flop and SRAM clock pin, with the 5% derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - P4 (placed, ideal clocks)
+     - P5 after the tree, before repair
+     - P5 slow
+     - P5 fast
+   * - setup WNS (ps)
+     - -24.3
+     - -293.8
+     - -3.2
+     - 141.9
+   * - setup TNS (ps)
+     - -274.8
+     - -9,754.7
+     - -20.1
+     - 0
+   * - failing setup endpoints
+     - 38
+     - 399
+     - 16
+     - 0
+   * - hold WNS (ps)
+     - -15.0 (fast)
+     - -232.1
+     - -188.7
+     - -155.8
+   * - hold TNS (ps)
+     - not read
+     - -201,051.7
+     - -24,072.8
+     - -58,214.4
+   * - failing hold endpoints
+     - not read
+     - 12,119
+     - 1,037
+     - 2,941
+
+The column before repair is read from the repair log, with both corners loaded. After repair the run has:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - fast
+   * - core flops (17,176): arrival min to max (ps)
+     - 364.1 to 639.6
+     - 225.8 to 425.1
+   * - core flops: mean arrival (ps)
+     - 450.2
+     - 279.2
+   * - register-domain flops (54): min to max, mean (ps)
+     - 458.2 to 522.8, 490.6
+     - 278.5 to 317.8, 298.2
+   * - SRAM clock pins (17): min to max, mean (ps)
+     - 400.1 to 634.7, 459.7
+     - 244.1 to 418.3, 283.5
+   * - skew at the core flops (ps)
+     - 275.5
+     - 199.3
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - count
+     - area (um2)
+     - share
+   * - standard cells (taps and SRAMs left out)
+     - 98,593
+     - 7,835.6
+     -
+   * - hold buffers (``hold*``)
+     - 16,434
+     - 657.4
+     - 8.4% of cell area
+   * - clock buffers, delay buffers and dummy loads
+     - 3,502
+     - 346.3
+     - 4.4% of cell area
+   * - SLVT cells
+     - 6,730
+     -
+     - 6.8% of cells
+
+Cells and macros take 26,143 um2 (``report_design_area``, 51% of the core). The repair log reports "Inserted 6332 hold buffers" (RSZ-0032), but the database holds 16,434 cells named ``hold*`` and the cell count grew by 16,613 from the placed netlist. The count in the table is from the database.
+
+What failed on the way
+----------------------
+
+The register clock hid the register domain from the tree builder. ``csr_clk`` is a generated clock on the divider gate's output, so the builder found no path from ``core_clk`` to the 54 register-domain flops (CTS-0179 on each), and its latency balancing put a chain of 17 delay buffers ahead of the divider gate. The register domain then had 1,035 ps of insertion at the slow corner, and the first repair stalled at -477 ps on the scan path through the lockup latch ``scan_lockup_12``::
+
+    Startpoint: scan_lockup_12 (negative level-sensitive latch clocked by csr_clk)
+    Endpoint: u_clkrst.phase_rst_n$_DFF_P_
+     416.5  416.5   clock csr_clk (fall edge)
+    1133.6 1550.1   clock network delay (propagated)
+                    ...
+                     -479.3   slack (VIOLATED)
+
+The PRE_CTS hook now deletes ``csr_clk`` before ``clock_tree_synthesis``, and the SDC brings it back after the tree. The register domain then lands 40 ps after the core mean at the slow corner and 19 ps after it at the fast corner.
+
+The first SRAM hook-up chose leaves of the wrong tree. The builder makes one tree on ``clk`` for the 171 clock gates and another (``clk_regs``) for the 3,497 ungated flops, and both name their leaves ``clkbuf_leaf_*``. The hook now takes only ``clkbuf_leaf_*_clk_regs``.
+
+An SRAM clock pin hung directly on a tree net slowed that net's leaves. On ``net19452`` the leaf ``clkbuf_leaf_321_clk_regs`` took 164 ps and its flops were clocked at 686 ps. Each SRAM now has its own BUFx12.
+
+Open
+----
+
+The tree misses the plan's limits. Insertion at the slow corner is 450 ps on average and 640 ps at most (limit 350 ps, 420 ps for the register domain), and skew is 275 ps (limit 80 ps including the SRAMs).
+
+* Every ungated flop sits behind five delay buffers (150 ps at the slow corner) that the latency balancing placed at the root of ``clk_regs`` to match the gated branches.
+* The branch to the south-west corner (``clkbuf_5_24_0_clk_regs``) drives a long wire through two buffers that ``-repair_clock_nets`` added (``wire19459``, ``wire19458``, 48 fF and 120 ps). The reset synchronizers, the west strip and bank 8 hang on it, at 635 to 640 ps. These flops and bank 8's inputs carry most of the hold misses left. The worst are the scan inputs into the synchronizers (-188.7 ps at the slow corner), which the hold repair did not mend (RSZ-0064).
+* Clock gates with 500 to 600 flops (``u_fill``, ``u_wb``, the ring stations) are clocked about 250 ps before their flops, so their enable paths lose that much. Before repair the worst was ``u_fill.u_send_gate.u_icg/ENA`` at -293.8 ps. Setup repair closed these paths with the rest (158 buffers, 135 cells sized up and 197 swapped to SLVT over all paths).
+* The SRAMs lead their flops by a buffer stage, not by a chosen 40 ps. Bank 8 is late (635 ps) for the reason above.
+
+Not checked: port registers against the mean arrival (sign-off's 41.7 ps), clock-pin slew, and every sign-off check after placement. During repair both corners were loaded, so the fast corner saw the register clock with the slow corner's latency up to the divider (see the closing notes of sign-off). Some hold buffers may therefore mend misses that a single-corner reading does not have. The figures above are from single-corner sessions. ``-balance_levels`` was dropped from ``CTS_ARGS`` after the run, since the tool ignores it (CTS-0132). The database was kept, not rebuilt.
