@@ -123,6 +123,7 @@ The tree misses the plan's limits. Insertion at the slow corner is 450 ps on ave
 * Every ungated flop sits behind five delay buffers (150 ps at the slow corner) that the latency balancing placed at the root of ``clk_regs`` to match the gated branches.
 * The branch to the south-west corner (``clkbuf_5_24_0_clk_regs``) drives a long wire through two buffers that ``-repair_clock_nets`` added (``wire19459``, ``wire19458``, 48 fF and 120 ps). The reset synchronizers, the west strip and bank 8 hang on it, at 635 to 640 ps. These flops and bank 8's inputs carry most of the hold misses left. The worst are the scan inputs into the synchronizers (-188.7 ps at the slow corner), which the hold repair did not mend (RSZ-0064).
 * Clock gates with 500 to 600 flops (``u_fill``, ``u_wb``, the ring stations) are clocked about 250 ps before their flops, so their enable paths lose that much. Before repair the worst was ``u_fill.u_send_gate.u_icg/ENA`` at -293.8 ps. Setup repair closed these paths with the rest (158 buffers, 135 cells sized up and 197 swapped to SLVT over all paths).
+* A trial tree with ``-distance_between_buffers 60`` (tree only, no repair) gave 348 to 636 ps at the core flops, so shorter buffer spacing alone does not bring the latest flops in.
 * The SRAMs lead their flops by a buffer stage, not by a chosen 40 ps. Bank 8 is late (635 ps) for the reason above.
 
 Not checked: port registers against the mean arrival (sign-off's 41.7 ps), clock-pin slew, and every sign-off check after placement. During repair both corners were loaded, so the fast corner saw the register clock with the slow corner's latency up to the divider (see the closing notes of sign-off). Some hold buffers may therefore mend misses that a single-corner reading does not have. The figures above are from single-corner sessions. ``-balance_levels`` was dropped from ``CTS_ARGS`` after the run, since the tool ignores it (CTS-0132). The database was kept, not rebuilt.
