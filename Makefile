@@ -20,8 +20,8 @@ else
   RTL_FILES := $(VERILOG_FILES)
 endif
 
-.PHONY: all synth floorplan global-place place place-report layout-picture ci-flow cts cts-report route \
-        final model check-floorplan test-floorplan-check ci clean-flow
+.PHONY: all synth floorplan global-place place place-report layout-picture ci-flow cts cts-report global-route \
+        route final model check-floorplan test-floorplan-check ci clean-flow
 all: place
 
 # CONFIGURATION SECTIONS
@@ -116,8 +116,19 @@ cts-report: $(RESULTS)/4_cts.odb
 	        RUN_LOG_NAME_STEM=4_cts_report_$$corner run || exit 1; \
 	done
 
+# GLOBAL ROUTE
+# Overflow stops the step, with the congestion report kept and 5_1_grt-failed.odb written.
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(SECTIONS)/routing.mk $(SECTIONS)/global_route.mk \
+                        flow/report_global_route.tcl
+	$(ORFS) NUM_CORES=$(CTS_CORES) do-5_1_grt
+
+global-route: $(RESULTS)/5_1_grt.odb
+
+# Detailed routing is not in the flow yet, so route ends at global routing.
+route: global-route
+
 # LATER STAGES
-route final:
+final:
 	@echo "$@: not built yet" >&2; exit 1
 
 model:

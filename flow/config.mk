@@ -78,6 +78,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TIMING_SDC             = $(PROJECT_ROOT)/flow/flow.sdc
 export HOLD_SLACK_MARGIN      = 5
 
+# GLOBAL ROUTE
+# M8 and M9 carry power only (MAX_ROUTING_LAYER below). Timing is not repaired at this step yet, which
+# keeps the run to about 16 minutes; the hook reports it on global-route parasitics.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL  = $(PROJECT_ROOT)/flow/report_global_route.tcl
+
 # REPORTS
 # Metrics reports take minutes a stage here; the project's own reports stand in for them.
 export SKIP_REPORT_METRICS = 1

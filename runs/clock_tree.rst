@@ -100,7 +100,7 @@ Cells and macros take 26,143 um2 (``report_design_area``, 51% of the core). The 
 What failed on the way
 ----------------------
 
-The register clock hid the register domain from the tree builder. ``csr_clk`` is a generated clock on the divider gate's output, so the builder found no path from ``core_clk`` to the 54 register-domain flops (CTS-0179 on each), and its latency balancing put a chain of 17 delay buffers ahead of the divider gate. The register domain then had 1,035 ps of insertion at the slow corner, and the first repair stalled at -477 ps on the scan path through the lockup latch ``scan_lockup_12``::
+The register clock hid the register domain from the tree builder. ``csr_clk`` is a generated clock on the divider gate's output, so the builder found no path from ``core_clk`` to the 54 register-domain flops (CTS-0179), and its latency balancing put a chain of 17 delay buffers ahead of the divider gate. The register domain then had 1,035 ps of insertion at the slow corner, and the first repair stalled at -477 ps on the scan path through the lockup latch ``scan_lockup_12``. A session with the tree alone, before repair, read it as::
 
     Startpoint: scan_lockup_12 (negative level-sensitive latch clocked by csr_clk)
     Endpoint: u_clkrst.phase_rst_n$_DFF_P_
@@ -121,7 +121,7 @@ Open
 The tree misses the plan's limits. Insertion at the slow corner is 450 ps on average and 640 ps at most (limit 350 ps, 420 ps for the register domain), and skew is 275 ps (limit 80 ps including the SRAMs).
 
 * Every ungated flop sits behind five delay buffers (150 ps at the slow corner) that the latency balancing placed at the root of ``clk_regs`` to match the gated branches.
-* The branch to the south-west corner (``clkbuf_5_24_0_clk_regs``) drives a long wire through two buffers that ``-repair_clock_nets`` added (``wire19459``, ``wire19458``, 48 fF and 120 ps). The reset synchronizers, the west strip and bank 8 hang on it, at 635 to 640 ps. These flops and bank 8's inputs carry most of the hold misses left. The worst are the scan inputs into the synchronizers (-188.7 ps at the slow corner), which the hold repair did not mend (RSZ-0064).
+* The branch to the south-west corner (``clkbuf_5_24_0_clk_regs``) drives a long wire through two buffers that ``-repair_clock_nets`` added (``wire19459``, ``wire19458``, 48 fF and 120 ps). The reset synchronizers, the west strip and bank 8 hang on it, at 635 to 640 ps. These flops and bank 8's inputs carry the worst hold misses left. The worst are the scan inputs into the synchronizers (-188.7 ps at the slow corner), which the hold repair did not mend (RSZ-0064).
 * Clock gates with 500 to 600 flops (``u_fill``, ``u_wb``, the ring stations) are clocked about 250 ps before their flops, so their enable paths lose that much. Before repair the worst was ``u_fill.u_send_gate.u_icg/ENA`` at -293.8 ps. Setup repair closed these paths with the rest (158 buffers, 135 cells sized up and 197 swapped to SLVT over all paths).
 * A trial tree with ``-distance_between_buffers 60`` (tree only, no repair) gave 348 to 636 ps at the core flops, so shorter buffer spacing alone does not bring the latest flops in.
 * The SRAMs lead their flops by a buffer stage, not by a chosen 40 ps. Bank 8 is late (635 ps) for the reason above.
