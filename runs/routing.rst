@@ -93,7 +93,7 @@ Timing on global-route parasitics is much worse than the placement estimate of P
 Over both corners, 1,110 endpoints fail setup and 6,309 fail hold. Two causes show in the worst paths:
 
 * Long nets are slower on their routes than on the placement estimate. The worst setup path (``u_fill.fill_claim_half`` to ``u_fill.state_q[2][0]``) spends 362 ps in one BUFx5 (``place15699``) and its net.
-* Clock skew grew. That path launches at 615 ps and captures at 456 ps. The reset synchronizers, clocked from the slow south-west branch of the tree, now miss hold by 273 ps from ``scan_in[9]`` and by 248 ps from a ring station flop, and bank 8's SRAM inputs by 229 ps.
+* Clock skew is large. That path launches at 615 ps and captures at 456 ps. The reset synchronizers, clocked from the slow south-west branch of the tree, miss hold by 273 ps from ``scan_in[9]`` (189 ps on the placement estimate) and by 248 ps from a ring station flop, and bank 8's SRAM inputs by 229 ps.
 
 The next step is to mend the tree's south-west branch and the root delay chain (see `Clock tree <clock_tree.rst>`_), then to let the global-route step repair timing (``SKIP_INCREMENTAL_REPAIR = 0``) before any detailed routing.
 
