@@ -131,6 +131,11 @@ package hc_ref_model;
       end
     endfunction
 
+    function void forget_half(int window, int half);
+      for (int i = 0; i < 16; i++)
+        known[window][half*16+i] = '0;
+    endfunction
+
     function void forget_bytes(int window, int offset, logic [3:0] be);
       known[window][offset] = known[window][offset] & ~be;
     endfunction
@@ -177,12 +182,21 @@ package hc_ref_model;
 
   // ERROR COUNTERS
 
+  // A clear and an error that add in one cycle may land in either order. The
+  // adds near a clear are kept as slack: the count is then anywhere from the
+  // model's value to the value plus the slack, until a read settles it.
   class hc_error_counters;
     logic [7:0] corrected;
     logic [7:0] uncorrected;
     logic [1:0] overflow;
+    longint now;                 // edge of the current sample, kept by the bench
+    longint add_edge [2][$];     // recent adds of each count, and their amounts
+    int add_amount [2][$];
+    int slack [2];
+    bit overflow_unsure [2];
 
     function new();
+      now = 0;
       reset();
     endfunction
 
@@ -190,9 +204,33 @@ package hc_ref_model;
       corrected = '0;
       uncorrected = '0;
       overflow = '0;
+      for (int k = 0; k < 2; k++) begin
+        add_edge[k].delete();
+        add_amount[k].delete();
+        slack[k] = 0;
+        overflow_unsure[k] = 0;
+      end
+    endfunction
+
+    function logic [7:0] count_of(int which);
+      return which == 0 ? corrected : uncorrected;
+    endfunction
+
+    function void note_add(int which, int amount);
+      if (amount == 0)
+        return;
+      if (slack[which] != 0 && int'(count_of(which)) + slack[which] + amount > 255)
+        overflow_unsure[which] = 1;
+      add_edge[which].push_back(now);
+      add_amount[which].push_back(amount);
+      while (add_edge[which].size() != 0 && add_edge[which][0] < now - 1000) begin
+        void'(add_edge[which].pop_front());
+        void'(add_amount[which].pop_front());
+      end
     endfunction
 
     function void add_corrected(int count);
+      note_add(0, count);
       for (int i = 0; i < count; i++) begin
         if (corrected == 8'hff)
           overflow[0] = 1'b1;
@@ -201,9 +239,57 @@ package hc_ref_model;
     endfunction
 
     function void add_uncorrected();
+      note_add(1, 1);
       if (uncorrected == 8'hff)
         overflow[1] = 1'b1;
       uncorrected = uncorrected + 8'd1;
+    endfunction
+
+    // Adds of beats sent at edge since or later may have come before the
+    // clear or after it.
+    function void clear(int which, longint since);
+      int unsure;
+      logic [7:0] previous;
+      unsure = 0;
+      foreach (add_edge[which][i])
+        if (add_edge[which][i] >= since)
+          unsure += add_amount[which][i];
+      previous = count_of(which);
+      if (unsure > int'(previous))
+        overflow_unsure[which] = 1;
+      if (which == 0)
+        corrected = '0;
+      else
+        uncorrected = '0;
+      slack[which] = unsure;
+    endfunction
+
+    function bit count_agrees(int which, logic [7:0] value);
+      logic [7:0] excess;
+      excess = value - count_of(which);
+      return int'(excess) <= slack[which];
+    endfunction
+
+    function bit overflow_agrees(logic [1:0] value);
+      for (int k = 0; k < 2; k++)
+        if (!overflow_unsure[k] && value[k] !== overflow[k])
+          return 0;
+      return 1;
+    endfunction
+
+    // A quiet read that agrees becomes the model's value.
+    function void settle_count(int which, logic [7:0] value);
+      if (which == 0)
+        corrected = value;
+      else
+        uncorrected = value;
+      slack[which] = 0;
+    endfunction
+
+    function void settle_overflow(logic [1:0] value);
+      overflow = value;
+      overflow_unsure[0] = 0;
+      overflow_unsure[1] = 0;
     endfunction
   endclass
 
@@ -271,7 +357,7 @@ package hc_ref_model;
 
     // A write to a read-only register is ignored; only an unmapped address
     // is named SLVERR, so the caller decides how strictly it judges bresp there.
-    function logic [1:0] write(logic [7:0] address, logic [31:0] data, logic [3:0] strobe);
+    function logic [1:0] write(logic [7:0] address, logic [31:0] data, logic [3:0] strobe, longint since = -1);
       logic [31:0] mask;
       for (int i = 0; i < 4; i++)
         mask[i*8 +: 8] = {8{strobe[i]}};
@@ -281,10 +367,10 @@ package hc_ref_model;
           control = ((control & ~mask) | (data & mask)) & CONTROL_MASK;
         REG_CORRECTED:
           if (strobe[0])
-            counters.corrected = '0;
+            counters.clear(0, since < 0 ? counters.now + 1 : since);
         REG_UNCORRECTED:
           if (strobe[0])
-            counters.uncorrected = '0;
+            counters.clear(1, since < 0 ? counters.now + 1 : since);
         REG_OVERFLOW:
           if (strobe[0])
             counters.overflow = counters.overflow & ~data[1:0];
@@ -319,6 +405,7 @@ package hc_ref_model;
     int rereads_owed [2];
     int failures [2];
     bit landed [2];
+    bit late_landed [2];         // landed cleanly after the acquire had failed
     bit exhausted;
     bit responded;
     bit released_early;          // its window was released before its OK came out
@@ -338,6 +425,7 @@ package hc_ref_model;
         rereads_owed[h] = 0;
         failures[h] = 0;
         landed[h] = 0;
+        late_landed[h] = 0;
       end
       exhausted = 0;
       responded = 0;
@@ -598,6 +686,8 @@ package hc_ref_model;
       end else if (!acquire.exhausted) begin
         acquire.landed[half] = 1;
         memory.set_half(window, half, clean_data);
+      end else begin
+        acquire.late_landed[half] = 1;
       end
     endfunction
 
@@ -657,7 +747,12 @@ package hc_ref_model;
             state[window] = WIN_FREE;
             epoch[window]++;
             held[window] = 0;
-            memory.forget_window(window);
+
+            // Discarded beats never reach the banks, so a half that did not
+            // land cleanly keeps the words it held before the acquire.
+            for (int h = 0; h < 2; h++)
+              if (acquire.landed[h] || acquire.late_landed[h])
+                memory.forget_half(window, h);
           end
           acquire_of[window] = null;
         end

@@ -317,6 +317,7 @@ module estuary_hc_tb;
     longint at_edge;
     at_edge = edge_count + 1;
     current_edge = at_edge;
+    counters.now = at_edge;
     reset_monitor(at_edge);
 
     // Outputs are judged once the first reset has acted.

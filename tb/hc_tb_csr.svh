@@ -17,6 +17,11 @@ typedef struct {
   int id;
 } csr_op_t;
 
+// Latest cycle after its beat was sent at which an error can still add to a
+// count. A count clear taken less than this after a beat may come before or
+// after the beat's add.
+localparam int COUNT_ADD_DELAY = 64;
+
 // Drives after a csr_clk edge and judges the handshakes at the next one. The
 // edges are found from csr_phase, which toggles after every csr_clk edge.
 class hc_csr_master;
@@ -171,20 +176,20 @@ class hc_csr_master;
     return write_queue.size() == 0 && read_queue.size() == 0 && !write_active && !read_active;
   endfunction
 
-  // A register reset drops every transfer in progress.
+  // A register reset drops every transfer in progress. The master is reset
+  // with the register domain, so the transfers it has not offered yet go too,
+  // and none of them can land after the reset.
   function void drop_all(longint at_edge);
     if (write_active)
       result_dropped[write_op.id] = 1;
     if (read_active)
       result_dropped[read_op.id] = 1;
-    if (early_write)
-      result_dropped[write_queue[0].id] = 1;
-    if (early_read)
-      result_dropped[read_queue[0].id] = 1;
-    if (early_write)
-      void'(write_queue.pop_front());
-    if (early_read)
-      void'(read_queue.pop_front());
+    foreach (write_queue[i])
+      result_dropped[write_queue[i].id] = 1;
+    foreach (read_queue[i])
+      result_dropped[read_queue[i].id] = 1;
+    write_queue.delete();
+    read_queue.delete();
     clear();
     ignore_until = at_edge + 8;
   endfunction
@@ -251,7 +256,8 @@ class hc_csr_master;
     logic [31:0] previous;
     previous = registers.control;
     word = {write_op.address[7:2], 2'b00};
-    expected = registers.write(write_op.address, write_op.data, write_op.strobe);
+    expected = registers.write(write_op.address, write_op.data, write_op.strobe,
+                               (address_edge > data_edge ? address_edge : data_edge) - COUNT_ADD_DELAY);
     if (registers.control != previous) begin
       control_before = previous;
       control_change_edge = at_edge;

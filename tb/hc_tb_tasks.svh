@@ -358,15 +358,34 @@
   endfunction
 
   // Read a register whose value is settled and compare every bit with the model.
+  // A count cleared near an error may hold any value in the slack of the model.
   task automatic csr_expect(logic [7:0] address);
     logic [31:0] data;
     logic [31:0] expected;
     logic [1:0] resp;
+    int which;
     csr_read(address, data);
     update_status_model();
     registers.read(address, expected, resp);
-    if (data != expected)
-      bench_fail($sformatf("register %h reads %h, expected %h", address, data, expected));
+    case (address)
+      REG_CORRECTED, REG_UNCORRECTED: begin
+        which = address == REG_CORRECTED ? 0 : 1;
+        if (data[31:8] != 0 || !counters.count_agrees(which, data[7:0]))
+          bench_fail($sformatf("register %h reads %h, expected %h to %h", address, data, expected,
+                               expected + counters.slack[which]));
+        else
+          counters.settle_count(which, data[7:0]);
+      end
+      REG_OVERFLOW:
+        if (data[31:2] != 0 || !counters.overflow_agrees(data[1:0]))
+          bench_fail($sformatf("register %h reads %h, expected %h (bits unsure %b%b)", address, data, expected,
+                               counters.overflow_unsure[1], counters.overflow_unsure[0]));
+        else
+          counters.settle_overflow(data[1:0]);
+      default:
+        if (data != expected)
+          bench_fail($sformatf("register %h reads %h, expected %h", address, data, expected));
+    endcase
   endtask
 
   task automatic check_quiet();

@@ -500,12 +500,55 @@
     end
   endtask
 
+  // Each port writes one word of its own bank of a window in every slot that
+  // the bank gives it, from before the window is acquired until the acquire
+  // answers, so that some write meets the fill inside the bank. Such a write
+  // may land or be overwritten, but the other half of its 64-bit word must
+  // hold the filled data once the window is VALID.
+  task automatic writes_across_fill(int repeats);
+    int target;
+    int half;
+    int parity;
+    int acquire_id;
+    int cycle;
+    int start;
+    win_status_e status;
+    for (int n = 0; n < repeats; n++) begin
+      target = threads.pool[$urandom_range(0, threads.pool.size() - 1)];
+      threads.pool_remove(target);
+      release_window(target, commands.window_tag[target], status);
+      expect_status("release before the writes across a fill", status, STATUS_OK);
+      half = n % 2;
+      parity = (n / 2) % 2;
+      acquire_id = 0;
+      cycle = 0;
+      start = $urandom_range(4, 7);
+      while (acquire_id == 0 || !commands.result_done.exists(acquire_id)) begin
+        if (cycle == start)
+          acquire_id = commands.push_acquire(next_handle(), commands.fresh_tag());
+        for (int p = 0; p < PORTS; p++)
+          if (threads.queue[p].size() < 2)
+            void'(threads.push(p, 1, target, 2*(8*half + p) + parity, random_word(), 4'($urandom_range(1, 15))));
+        @(posedge clk);
+        cycle++;
+      end
+      while (!threads.idle())
+        @(posedge clk);
+      if (commands.result_window[acquire_id] != target)
+        bench_fail($sformatf("acquire took window %0d, window %0d was the only free one",
+                             commands.result_window[acquire_id], target));
+      take_new_windows();
+      read_window(target);
+    end
+  endtask
+
   task automatic test_collide();
     int banks [2];
     start_up();
     fill_pool(256);
     settle();
     stale_write_then_fill(12);
+    writes_across_fill(32);
     keep_diverse_pool(32);
     pending_pair_then_two(300);
     read_before_drain(200);
@@ -599,6 +642,80 @@
     packet_memory.extra_delay.delete();
   endtask
 
+  // The window is filled, read and released, so its words are known, then
+  // acquired again by a packet whose half fails every landing. The window is
+  // free after the ERROR and its failed half must still read the old words.
+  task automatic failed_half_keeps_words(int failing_half, int limit, int variant);
+    logic [23:0] handle;
+    int window;
+    int failed;
+    win_status_e status;
+    inject_e kind;
+    set_reread_limit(limit);
+    acquire_and_check(next_handle(), STATUS_OK, window);
+    if (variant >= 2)
+      write_window(window);
+    release_clean(window);
+    handle = next_handle();
+    for (int r = 0; r <= limit; r++) begin
+      case ((variant + r) % 4)
+        0: kind = INJECT_DOUBLE_ALL;
+        1: kind = INJECT_DOUBLE_ONLY;
+        2: kind = INJECT_DOUBLE_CHECK;
+        default: kind = INJECT_DOUBLE;
+      endcase
+      packet_memory.add_plan(handle, failing_half, kind);
+    end
+    if (variant % 2 == 1)
+      packet_memory.add_plan(handle, 1 - failing_half, INJECT_SINGLES);
+    acquire_window(handle, commands.fresh_tag(), status, failed);
+    expect_status("acquire with a half failing every landing", status, STATUS_ERROR);
+    if (failed != window)
+      bench_fail($sformatf("acquire took window %0d, window %0d was the lowest free", failed, window));
+    read_window(failed);
+    packet_memory.plan.delete();
+  endtask
+
+  // A count is raised, then cleared by a register write taken about offset
+  // cycles after a beat with one error is let through. The sweep of offsets
+  // makes the clear and the add meet in one cycle, which may leave 0 or 1.
+  // The error goes in either half, because the two halves retire in
+  // different cycles of the register clock.
+  task automatic clear_meets_error(bit uncorrected, int half, int offset);
+    logic [23:0] handle;
+    logic [7:0] address;
+    int id;
+    int clear_id;
+    int window;
+    address = uncorrected ? REG_UNCORRECTED : REG_CORRECTED;
+    handle = next_handle();
+    for (int h = 0; h < 2; h++)
+      packet_memory.add_plan(handle, h, uncorrected ? INJECT_DOUBLE_ONLY : INJECT_SINGLES_ALL);
+    acquire_and_check(handle, STATUS_OK, window);
+    release_clean(window);
+
+    handle = next_handle();
+    packet_memory.add_plan(handle, half, uncorrected ? INJECT_DOUBLE_ONLY : INJECT_SINGLE);
+    packet_memory.hold_reads = 1;
+    id = commands.push_acquire(handle, commands.fresh_tag());
+    while (packet_memory.reads.size() == 0)
+      @(posedge clk);
+    if (offset < 0) begin
+      clear_id = csr.push_write(address, 32'h0, 4'h1);
+      wait_cycles(-offset);
+      packet_memory.hold_reads = 0;
+    end else begin
+      packet_memory.hold_reads = 0;
+      wait_cycles(offset);
+      clear_id = csr.push_write(address, 32'h0, 4'h1);
+    end
+    wait_csr(clear_id);
+    wait_command(id);
+    release_clean(commands.result_window[id]);
+    settle();
+    csr_expect(address);
+  endtask
+
   task automatic test_ecc();
     logic [23:0] handle;
     int window;
@@ -662,6 +779,11 @@
     release_clean(window);
     check_quiet();
 
+    note("A half that fails keeps the old words of its window");
+    for (int i = 0; i < 8; i++)
+      failed_half_keeps_words(i % 2, i % 3, i % 4);
+    check_quiet();
+
     note("Corrected count wraps");
     set_reread_limit(3);
     while (!counters.overflow[0] || counters.corrected < 8) begin
@@ -710,6 +832,12 @@
     csr_write(REG_UNCORRECTED, 32'h0, 4'h1);
     check_quiet();
     csr_write(REG_OVERFLOW, 32'h0000_0003, 4'h1);
+    check_quiet();
+
+    note("Count clears that meet an error");
+    set_reread_limit(3);
+    for (int k = 0; k < 56; k++)
+      clear_meets_error(k % 2 == 1, (k / 2) % 2, k / 4 - 4);
     check_quiet();
 
     note("Random re-read plans, several acquires in flight");
@@ -1351,6 +1479,8 @@
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(4);
+    $display("thr_req_ready judged in %0d port cycles, offsets that fit %b", threads.ready_cycles_judged,
+             threads.offset_fits);
     $display("test %s: %0d cycles, %0d thread accesses, %0d fills, %0d write-backs", test_name, edge_count,
              threads.responses, commands.acquire_ok_count, commands.release_ok_count);
     $display("BENCH PASS");

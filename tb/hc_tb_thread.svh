@@ -20,6 +20,16 @@ typedef struct {
   bit doomed;
 } thread_outstanding_t;
 
+// Queue place of one accepted request, for the ready check.
+typedef struct {
+  logic [5:0] tag;
+  longint accept_edge;
+  longint response_edge;       // -1 until it responds
+} queue_place_t;
+
+localparam int QUEUE_PLACES = 4;
+localparam int READY_OFFSETS = 6;
+
 typedef enum int {
   GENERATE_POOL,   // random windows from the pool, random offsets
   GENERATE_HOT     // a few words, many collisions
@@ -49,6 +59,18 @@ class hc_thread_agent;
   int max_read_latency;
   int min_read_latency;
   longint timeout_cycles;
+
+  // Ready against queue occupancy. A request is seen to leave its queue only
+  // through its response, which follows the grant at one fixed latency. Each
+  // offset J from 0 to 5 predicts ready in every cycle, and ready must follow
+  // one offset for the whole run.
+  queue_place_t places [PORTS][$];
+  logic ready_history [PORTS][8];
+  longint ready_from [PORTS];    // first edge judged since the last reset, -1 while off
+  bit [READY_OFFSETS-1:0] offset_fits;
+  bit ready_failed;
+  longint ready_cycles_judged;
+
   bit result_done [int];
   logic [31:0] result_data [int];
   longint result_edge [int];
@@ -67,7 +89,11 @@ class hc_thread_agent;
       tag_busy[p] = '0;
       generate_enable[p] = 0;
       responses_per_port[p] = 0;
+      ready_from[p] = -1;
     end
+    offset_fits = '1;
+    ready_failed = 0;
+    ready_cycles_judged = 0;
     for (int w = 0; w < WINDOWS; w++) begin
       window_busy[w] = 0;
       touched[w] = '0;
@@ -290,6 +316,12 @@ class hc_thread_agent;
             bench_fail($sformatf("port %0d bank %0d: tag %0d responded before tag %0d, accepted earlier", p, bank,
                                  outstanding[p][index].tag, outstanding[p][i].tag));
         end
+        foreach (places[p][i]) begin
+          if (places[p][i].response_edge < 0 && places[p][i].tag == rsp_tag[p*6 +: 6]) begin
+            places[p][i].response_edge = at_edge;
+            break;
+          end
+        end
         done_entries.push_back(outstanding[p][index]);
         done_data.push_back(rsp_data[p*32 +: 32]);
         tag_busy[p][outstanding[p][index].tag] = 1'b0;
@@ -310,6 +342,9 @@ class hc_thread_agent;
       complete(done_entries[i], done_data[i], at_edge);
 
     // ACCEPTANCE
+    for (int p = 0; p < PORTS; p++)
+      if (ready_from[p] < 0 && ready[p] === 1'b1)
+        ready_from[p] = at_edge;
     for (int p = 0; p < PORTS; p++) begin
       if (presenting[p] && valid_driven[p] && ready[p]) begin
         thread_outstanding_t entry;
@@ -324,7 +359,21 @@ class hc_thread_agent;
         outstanding[p].push_back(entry);
         presenting[p] = 0;
         accepted++;
+        if (ready_from[p] >= 0) begin
+          queue_place_t place;
+          place.tag = current_tag[p];
+          place.accept_edge = at_edge;
+          place.response_edge = -1;
+          places[p].push_back(place);
+        end
       end
+    end
+
+    // READY
+    for (int p = 0; p < PORTS; p++) begin
+      ready_history[p][at_edge % 8] = ready[p];
+      if (ready_from[p] >= 0 && at_edge - READY_OFFSETS >= ready_from[p])
+        judge_ready(p, at_edge - READY_OFFSETS);
     end
 
     // SERVICE BOUND
@@ -338,6 +387,39 @@ class hc_thread_agent;
     end
   endfunction
 
+  // Ready in the cycle before edge t says whether the queue has a free place,
+  // counting the requests accepted before edge t that leave at edge t or
+  // later. With offset J such a request answers after edge t + J.
+  // Responses up to edge t + 5 are known when this runs.
+  function void judge_ready(int port, longint t);
+    int queued;
+    bit expected;
+    bit [READY_OFFSETS-1:0] fits_before;
+    fits_before = offset_fits;
+    for (int j = 0; j < READY_OFFSETS; j++) begin
+      queued = 0;
+      foreach (places[port][i])
+        if (places[port][i].accept_edge < t
+            && (places[port][i].response_edge < 0 || places[port][i].response_edge > t + j))
+          queued++;
+      expected = queued < QUEUE_PLACES;
+      if (ready_history[port][t % 8] !== expected) begin
+        offset_fits[j] = 1'b0;
+        if (fits_before != 0 && offset_fits == 0 && !ready_failed) begin
+          ready_failed = 1;
+          bench_fail($sformatf("port %0d thr_req_ready %b before edge %0d with %0d requests queued, so no offset fits (the last one left counts requests answering after edge %0d)",
+                               port, ready_history[port][t % 8], t, queued, t + j));
+        end
+      end
+    end
+    ready_cycles_judged++;
+
+    // Places that responded by edge t count for no later edge.
+    for (int i = places[port].size() - 1; i >= 0; i--)
+      if (places[port][i].response_edge >= 0 && places[port][i].response_edge <= t)
+        places[port].delete(i);
+  endfunction
+
   // A release passed: writes still in flight may or may not be written back.
   function void forget_in_flight(int window);
     for (int p = 0; p < PORTS; p++)
@@ -349,6 +431,7 @@ class hc_thread_agent;
   // A core reset: every accepted request gets at most one response, and only
   // until its logic is in reset; writes in flight may or may not land.
   function void doom_all();
+    stop_ready_check();
     for (int p = 0; p < PORTS; p++) begin
       foreach (outstanding[p][i]) begin
         outstanding[p][i].doomed = 1;
@@ -359,7 +442,15 @@ class hc_thread_agent;
     end
   endfunction
 
+  function void stop_ready_check();
+    for (int p = 0; p < PORTS; p++) begin
+      ready_from[p] = -1;
+      places[p].delete();
+    end
+  endfunction
+
   function void drop_all();
+    stop_ready_check();
     for (int p = 0; p < PORTS; p++) begin
       foreach (outstanding[p][i]) begin
         tag_busy[p][outstanding[p][i].tag] = 1'b0;
