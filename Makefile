@@ -140,10 +140,14 @@ cts-report: $(RESULTS)/4_cts.odb
 	done
 
 # GLOBAL ROUTE
-# Overflow stops the step, with the congestion report kept and 5_1_grt-failed.odb written.
+# Overflow stops the step, with the congestion report kept and 5_1_grt-failed.odb written. Repair after
+# global routing works the total slack of the worst 10% of the setup endpoints only: in run F1, with all
+# 1,342 of them, it took 5,700 rounds and 189 of the step's 217 minutes; the worst slack had reached
+# -76.5 ps by round 2,290, and the remaining rounds worked on the total.
+GRT_TNS_END_PERCENT := 10
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(SECTIONS)/routing.mk $(SECTIONS)/global_route.mk \
                               $(call hashed,flow/report_global_route.tcl)
-	$(ORFS) NUM_CORES=$(CTS_CORES) do-5_1_grt
+	$(ORFS) NUM_CORES=$(CTS_CORES) TNS_END_PERCENT=$(GRT_TNS_END_PERCENT) do-5_1_grt
 
 global-route: $(RESULTS)/5_1_grt.odb
 

@@ -35,6 +35,44 @@ set ::plan(lower_y) [expr {$::plan(core_y0) + round($south_height / $::plan(row_
 set ::plan(band_y0) [expr {$::plan(lower_y) + $::plan(bank_height)}]
 set ::plan(upper_y) [expr {$::plan(core_y0) + round(($::plan(band_y0) + $band_height - $::plan(core_y0)) \
     / $::plan(row_height)) * $::plan(row_height)}]
+
+# Pin alignment
+# The SRAMs' signal pins are 24 nm squares on M4 at their west edge. Each bank row is moved to the
+# nearest row at which the pins' centres lie on M4 tracks: in run F1 the upper row's pins sat half a
+# track off, and detailed routing found no path to ten of them (DRT-0255).
+proc plan_pin_centre {master layer} {
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[$box getTechLayer] eq $layer} { return [expr {([$box yMin] + [$box yMax]) / 2}] }
+            }
+        }
+    }
+    utl::error FLW 913 "[$master getName] has no signal pin on [$layer getName]"
+}
+proc plan_snap_row {y masters} {
+    set block [ord::get_db_block]
+    set layer [[[ord::get_db] getTech] findLayer M4]
+    set tracks [[$block findTrackGrid $layer] getGridY]
+    set origin [lindex $tracks 0]
+    set pitch [expr {[lindex $tracks 1] - $origin}]
+    set row [expr {round($::plan(row_height) * $::plan(dbu))}]
+    set base [expr {round($y * $::plan(dbu))}]
+    for {set step 0} {$step <= 2 * $pitch} {incr step} {
+        foreach candidate [list [expr {$base + $step * $row}] [expr {$base - $step * $row}]] {
+            set aligned 1
+            foreach master $masters {
+                if {($candidate + [plan_pin_centre $master $layer] - $origin) % $pitch != 0} { set aligned 0 }
+            }
+            if {$aligned} { return [expr {$candidate / $::plan(dbu)}] }
+        }
+    }
+    utl::error FLW 914 "No row near $y um puts the SRAM pins on M4 tracks"
+}
+set ::plan(lower_y) [plan_snap_row $::plan(lower_y) [list $bank_master $directory_master]]
+set ::plan(upper_y) [plan_snap_row $::plan(upper_y) [list $bank_master]]
+set ::plan(band_y0) [expr {$::plan(lower_y) + $::plan(bank_height)}]
 set ::plan(band_y1) $::plan(upper_y)
 set ::plan(band_middle) [expr {($::plan(band_y0) + $::plan(band_y1)) / 2.0}]
 set ::plan(north_y0) [expr {$::plan(upper_y) + $::plan(bank_height)}]
