@@ -8,6 +8,25 @@ set db [ord::get_db]
 set chains 16
 set divider u_clkrst.u_csr_gate.u_icg
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
+set ::port_buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+
+# Port buffers
+# Sign-off wants a buffer between every port and its logic, and the flow buffers the ports before the
+# chains exist: each scan port gets a BUFx2 of its own, at the port, which detailed placement legalizes.
+proc port_buffer {name bterm input_net} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block $::port_buffer_master $name]
+    [$buffer findITerm A] connect $input_net
+    set output_net [odb::dbNet_create $block "${name}_out"]
+    [$buffer findITerm Y] connect $output_net
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {max([$core xMin], min([$core xMax] - [$::port_buffer_master getWidth], [$box xMin]))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$::port_buffer_master getHeight], [$box yMin]))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $output_net
+}
 
 # Single-input cells that a trace passes through.
 proc through_cell {inst} {
@@ -141,6 +160,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set net [odb::dbNet_create $block "scan_in\[$chain\]"]
         $scan_in connect $net
     }
+    set net [port_buffer "scan_in_buffer_$chain" $scan_in $net]
     set previous_domain ""
     set previous ""
     foreach flop $order {
@@ -182,7 +202,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
             odb::dbNet_destroy $old
         }
     }
-    $scan_out connect $net
+    $scan_out connect [port_buffer "scan_out_buffer_$chain" $scan_out $net]
     utl::info FLW 941 "Scan chain $chain: [llength $order] flops, [llength $register] in the register domain"
 }
 close $report
