@@ -228,3 +228,14 @@ clock-report:
 
 cell-shares:
 	SHARES_ODB=$(abspath $(ODB)) $(OPENROAD_RUN) scripts/cell_shares.tcl
+
+# Worst paths of each class on the final layout, one corner a session, for the run records.
+.PHONY: final-timing
+final-timing:
+	@mkdir -p $(CHECK_DIR)
+	for corner in slow fast; do \
+	    FINAL_ODB=$(abspath $(ODB)) FINAL_SPEF=$(abspath $(RESULTS)/6_final.spef) \
+	    FINAL_REPORT=$(abspath $(CHECK_DIR))/final_timing_$$corner.rpt \
+	    $(ORFS) CORNERS=$$corner LOG_DIR=$(abspath $(CHECK_DIR)) RUN_SCRIPT=$(CURDIR)/scripts/final_timing.tcl \
+	        RUN_LOG_NAME_STEM=final_timing_$$corner run || exit 1; \
+	done

@@ -140,6 +140,7 @@ Scan and test
 - Chains are stitched by placement. A chain that passes from the core into the register domain gets a lockup latch, and no chain ends on a synchronizer's first stage.
 - Once the clock tree is built, each chain is re-ordered so that the flops of one clock leaf follow each other. A link between two leaves is a short path with their skew in front of it, and on the first tree there were 12,473 such links and about 7,000 hold misses, nearly all on scan inputs. After the re-order 2,831 links cross leaves. The first and last flop of each part of a chain keep their places.
 - The scan ports stand in the RTL with ``scan_out`` tied low and are listed as inserted.
+- The flow buffers the ports before the chains exist, so the stitch script gives each scan port a ``BUFx2`` of its own at the port. Without them, 13 scan ports met logic with no buffer between, which the sign-off command's electrical check fails (seen on a trial layout built from run F1's global route).
 - A shift simulation through every chain and a four-state reset simulation are the project's own scripts.
 
 Floorplan
@@ -159,10 +160,12 @@ south zone             14           packet-memory registers, word k under column
 
 - Column k (0 to 7) is 31 um wide. It holds a 14.28 um channel on the west side for bank logic and hold buffers, then the macro. The eight columns start 16 um from the west core edge and end at 264 um.
 - The west strip (16 um) holds ring station ``u_ring_west`` next to the ring pins, the register domain, the reset synchronizers and the scan ends. The east strip (30 um) holds ``u_ring_east`` in the band, and the directory with the window control at the east end of the lower row and band, so both banks of a column stay over their packet-memory word.
+- Global placement keeps neither station at its edge: the ring's wire length is the same wherever the flops sit, and in run F2 both stations' flops spread from the west edge to the middle, so that the long wire fell on the output stage, which has only the period less its port budget (-203 ps at the slow corner on a trial layout). A script after global placement therefore moves each bit's west flop to its ``ring_in`` pin and its east flop to its ``ring_out`` pin, with the port stages' repeaters beside their flops and the middle stage's repeaters spread along the band; the station-to-station stage then carries the long wire in a whole period. On F2's inputs this took the output group's worst slack at placement from 29.6 to 188.9 ps, with register paths at -63.8 ps against -29.0 (placement estimate, ideal clock).
 - SEC-DED decoders and encoders sit in the lower channels, next to the pins that they serve.
 - The crossbars fan out east and west in the north zone on M4 and M6 and go down the columns on M5 and M7.
 - The ring uses the band's M4 and M6 tracks and also M6 over both bank rows, which the SRAMs leave free (they block only M1 to M4).
 - Every macro is R0 (pins west), placed by a script that finds it by name, on the placement grid, with a 1 um halo. Each channel keeps 12.28 um of rows.
+- Each bank row sits on the nearest placement row at which the SRAMs' signal pins (24 nm squares on M4) are centred on M4 tracks. In run F1 the upper row at 85.86 um left every pin of banks 0 to 7 half a track off, and detailed routing found no path to ten of them (DRT-0255); the row is now at 86.40 um, and the lower row at 19.44 um was already aligned.
 - Sign-off requires every cell within 30 um of a tap along both of its wells. Every row segment, including each channel segment beside a macro, must hold a tap. The floorplan check counts taps by query after the tap step, and the script adds taps where the stock step leaves a segment without one.
 
 Pins are placed by script, by query, in this order.
