@@ -160,7 +160,7 @@ south zone             14           packet-memory registers, word k under column
 
 - Column k (0 to 7) is 31 um wide. It holds a 14.28 um channel on the west side for bank logic and hold buffers, then the macro. The eight columns start 16 um from the west core edge and end at 264 um.
 - The west strip (16 um) holds ring station ``u_ring_west`` next to the ring pins, the register domain, the reset synchronizers and the scan ends. The east strip (30 um) holds ``u_ring_east`` in the band, and the directory with the window control at the east end of the lower row and band, so both banks of a column stay over their packet-memory word.
-- Global placement keeps neither station at its edge: the ring's wire length is the same wherever the flops sit, and in run F2 both stations' flops spread from the west edge to the middle, so that the long wire fell on the output stage, which has only the period less its port budget (-203 ps at the slow corner on a trial layout). A script after global placement therefore moves each bit's west flop to its ``ring_in`` pin and its east flop to its ``ring_out`` pin, with the port stages' repeaters beside their flops and the middle stage's repeaters spread along the band; the station-to-station stage then carries the long wire in a whole period. On F2's inputs this took the output group's worst slack at placement from 29.6 to 188.9 ps, with register paths at -63.8 ps against -29.0 (placement estimate, ideal clock).
+- Global placement keeps neither station at its edge: the ring's wire length is the same wherever the flops sit, and in run F2 both stations' flops spread from the west edge to the middle, so that the long wire fell on the output stage, which has only the period less its port budget (-85.5 ps at the slow corner in F2's sign-off). Run F3 moved each bit's west flop to its ``ring_in`` pin and its east flop to its ``ring_out`` pin after global placement, in columns 6 um wide, which took the output group's worst placement slack from 29.6 to 188.9 ps; but global routing then overflowed at 67 places, all within 22 um of the east edge, where the 545 east flops, their port stages and the pins crowd the channel east of the directory. That script is not in the flow. The next form spreads the east station over the band west of the pins, clear of the directory's channel (run record "Second full run").
 - SEC-DED decoders and encoders sit in the lower channels, next to the pins that they serve.
 - The crossbars fan out east and west in the north zone on M4 and M6 and go down the columns on M5 and M7.
 - The ring uses the band's M4 and M6 tracks and also M6 over both bank rows, which the SRAMs leave free (they block only M1 to M4).

@@ -62,7 +62,7 @@ export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
 
 # PLACEMENT
 export PLACE_DENSITY         = 0.60
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/global_place_post.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 
 # CLOCK TREE
 # The project's hooks build the whole tree: clock gates split and moved to their flops, a root at the pin,
