@@ -105,14 +105,32 @@ Each row is one flow run of ``estuary_hc`` at the slow corner (SS, 0.63 V, 100 C
      - 0
      - not reached
      - 26,571 (14,960 of standard cells, taps left out)
+   * - F2
+     - 51ee2bb
+     - sign-off (every stage and check)
+     - -138.9
+     - not read
+     - -18.2
+     - 0
+     - 0 in routing, 2 (V1.S.2) in the GDS
+     - 26,205 (14,594 of standard cells, taps and fill left out)
+   * - F3
+     - 51ee2bb
+     - global route (overflow 79)
+     - not read
+     - not read
+     - not read
+     - 79
+     - not reached
+     - not read
 
 Up to P4, hold is read before the clock tree and without hold repair, so it only shows that hold repair will be needed. From P5 on, it is read after hold repair, with the fast corner alone loaded.
 
 P7 stopped in hold repair after the tree (RSZ-0060, the resizer's buffer limit, after 18,297 buffers) with 8,841 hold misses, nearly all on scan inputs; that led to the scan re-order after the tree. S1 was a ``make signoff`` from a clean checkout at 0b5191a with the stock tree on the split gates, and P8 the same from 94525db with the own tree; a machine stop ended both during repair at global route, and their logs are lost, so their rows hold only what was read at the time. F1 is the first full pass (run record "First full run"); T1 to T5 are clock-tree trials on F1's placement (run record "Clock tree").
 
-F1's timing is the global-route report after its repair, with both corners loaded (setup slow, hold fast).
+F1's timing is the global-route report after its repair, with both corners loaded (setup slow, hold fast). F2's is the sign-off command's, one corner at a time on its own extraction of the final layout: setup at the slow corner, hold at the fast one; its area is the sign-off command's cell area (``cell_area_um2``) plus the SRAMs' LEF outlines. F2 is the second full pass from a clean checkout (run record "Second full run"), and the first to reach the sign-off step; F3 was a clean checkout of 1db22a3 beside it, which moved the ring stations to their pins and overflowed global routing at the east edge (same record).
 
-Records: `Trial synthesis and PEND_DEPTH <trial_synthesis.rst>`_, `Placement timing <placement_timing.rst>`_, `Clock tree <clock_tree.rst>`_, `Routing <routing.rst>`_, `First full run <first_full_run.rst>`_.
+Records: `Trial synthesis and PEND_DEPTH <trial_synthesis.rst>`_, `Placement timing <placement_timing.rst>`_, `Clock tree <clock_tree.rst>`_, `Routing <routing.rst>`_, `First full run <first_full_run.rst>`_, `Second full run <second_full_run.rst>`_.
 
 RTL freeze
 ----------

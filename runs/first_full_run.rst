@@ -168,6 +168,8 @@ Ten nets failed, five at bank 1 (``rd_out[13]``, ``rd_out[36]``, ``wd_in[5]``, `
 
 The next run reads pin access at those edges (``pin_access`` and the router's debug output for one of the boxes) before any change to the grid, halo or macro positions.
 
+Cause, found after the run: the router's log holds DRT-0419 (``No routing tracks pass through the center of Term``) for every signal pin of banks 0 to 7, the upper row, and none for the lower row (the message limit of 1,000 was reached in bank 7). M4 tracks lie at 12 + 48k nm and the pins at 48k nm from the macro's origin, so a pin is centred on a track only where the macro's y is a multiple of 48 nm: the lower row at 19.44 um is, the upper row at 85.86 um is not, and each of its pins sat half a track off. With the upper row moved to 86.40 um on F1's global-route database (a trial, without a new grid), the router's pin access reported no DRT-0419 and its first two iterations found a path for every net. The floorplan script now puts each bank row on the nearest placement row at which the pins are centred on M4 tracks (commit a06c749).
+
 The layout after global routing and its repair (``make global-route-picture``):
 
 .. image:: global_route.png
