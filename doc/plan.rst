@@ -192,7 +192,7 @@ Clock tree
 - Clock wires are estimated on M5 (19 ohm/um rather than the platform's 51), and the tree uses SLVT buffers. The root nets get the builder's double spacing.
 - A clock gate that clocks a whole 512-bit register (the fill and write-back registers, the ring stations) would spread its flops along an edge of the block, with a deep subtree and the gate about 250 ps ahead of its flops. The flow first splits every gate except the divider into copies of at most 40 flops, each placed at the centre of its flops. The 170 gates of the RTL become 432 copies, and each enable net is buffered by the repair after the tree.
 
-The first full pass (run F1) built the tree's first form, with an ``ICGx2`` and a ``BUFx24`` behind each gate, two buffers in each tap and no repeaters. On the routed estimate that form clocked the core flops between 491 and 634 ps with 142 ps of skew. The form above is trial T3 of the runs, which on F1's placement read 374 to 463 ps with 89 ps of skew on the global-route estimate, and needed 4,182 hold buffers after the tree where F1 needed 11,884. Both miss the 350 ps insertion limit and the 80 ps skew limit on routed parasitics, because the tree is balanced on an M5 estimate that the routed clock nets do not follow; the next tree is to be balanced on global-route parasitics (see the runs).
+The first full pass (run F1) built the tree's first form, with an ``ICGx2`` and a ``BUFx24`` behind each gate, two buffers in each tap and no repeaters. On the routed estimate that form clocked the core flops between 491 and 634 ps with 142 ps of skew. The form above is trial T3 of the runs, which on F1's placement read 374 to 463 ps with 89 ps of skew on the global-route estimate, and needed 4,182 hold buffers after the tree where F1 needed 11,884. Both miss the 350 ps insertion limit and the 80 ps skew limit on routed parasitics, because the tree is balanced on an M5 estimate that the routed clock nets do not follow; the next tree is to be balanced on global-route parasitics (see the runs). Run F2 built this form through to sign-off: on its final SPEF the core flops are clocked 393 to 503 ps at the slow corner, with 110 ps of skew, against the 344 ps that the tree was balanced to on the placement estimate.
 
 Power grid
 ----------

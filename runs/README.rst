@@ -130,6 +130,8 @@ P7 stopped in hold repair after the tree (RSZ-0060, the resizer's buffer limit, 
 
 F1's timing is the global-route report after its repair, with both corners loaded (setup slow, hold fast). F2's is the sign-off command's, one corner at a time on its own extraction of the final layout: setup at the slow corner, hold at the fast one; its area is the sign-off command's cell area (``cell_area_um2``) plus the SRAMs' LEF outlines. F2 is the second full pass from a clean checkout (run record "Second full run"), and the first to reach the sign-off step; F3 was a clean checkout of 1db22a3 beside it, which moved the ring stations to their pins and overflowed global routing at the east edge (same record).
 
+``runs/signoff.csv`` holds the sign-off figures that later runs are compared with; it is written by ``signoff run signoff/estuary_hc.toml --record`` and was last written by F2's second sign-off run (run record "Second full run").
+
 Records: `Trial synthesis and PEND_DEPTH <trial_synthesis.rst>`_, `Placement timing <placement_timing.rst>`_, `Clock tree <clock_tree.rst>`_, `Routing <routing.rst>`_, `First full run <first_full_run.rst>`_, `Second full run <second_full_run.rst>`_.
 
 RTL freeze

@@ -196,16 +196,25 @@ Sign-off
 What passed on the layout, from the same report:
 
 * routing: 0 router violations, 0 opens of 100,784 signal nets, 0 shorts, no net above M7; 1,260,685 um of wire and 1,259,019 vias.
-* antenna: passes (the kit has no antenna rules, as the check notes).
+* antenna: nothing to judge (the kit has no antenna rules, as the check notes); the flow's own antenna checks after global and detailed routing found 0 net and 0 pin violations.
 * lvs: 0 shorts, 0 opens of 100,786 nets, every one of the 3,289 ports labelled; the kit has no LVS deck, so the check traces the GDS's metal and vias to the cells' pins and extracts no device.
 * power: 181.0 mW on the ``workload`` bench test at the typical corner, 108.8 mW of it in the SRAMs; 100% of 341,305 pins annotated.
 * ir: 1.94% on VDD (13.6 mV) and 1.83% on VSS (12.8 mV), against 3%, fed over the 15 M9 pin shapes of each net.
 * placement: legal, taps within 12.4 um of every cell (at most 30), 98,019 placed cells, 51.6% of the core.
 * equiv: every output, register, clock, reset and SRAM input of the final netlist proved equal to the synthesized one.
 * gatesim: the bench passes on the synthesized and the final netlist from three random starts and from all ones, in each of its 12 tests.
-* crossings, macros, grid, corners, parasitics, sdc, constrained, exceptions, frozen, rebuilt, levels, goals and faults pass; lock, design, size, bench (3.095 accesses a cycle), mutants (30 of 30, 20 of 20) and coverage (100% of 846 lines and 327 branches) pass.
+* crossings, macros, grid, corners, parasitics, sdc, constrained, exceptions and goals pass; lock, design, size, bench (3.095 accesses a cycle), mutants (30 of 30, 20 of 20) and coverage (100% of 846 lines and 327 branches) pass. frozen, rebuilt, levels and faults have nothing to judge (the configuration freezes nothing, lists no rebuilt view and no fault, and the block has no hardened macro).
 
 The pending rows were then rewritten from this report (signoff/pending) on a commit of F2's own (03c352b, whose only change is that file), F2's clone was moved to it, and the sign-off command was run again on the same layout with ``--record`` (below).
+
+The second sign-off run, on F2's clone at 03c352b with ``signoff run signoff/estuary_hc.toml --record -j 8``, read the same figures and:
+
+.. code-block:: text
+
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN estuary_hc (not signed off): 22 passed; open: rtl, structure, drc, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``runs/signoff.csv`` is the file that this run wrote; later runs are compared with it.
 
 Own checks
 ----------
