@@ -266,4 +266,6 @@ Open
 * Clocks: insertion 503 ps and skew 110 ps on routed parasitics; 26 port registers over the port-skew bar; 91 clock pins over 60 ps of slew at the typical corner.
 * Electrical: 612 pins over 320 ps of slew at the slow corner; the scan port buffers.
 * DRC: two V1.S.2 markers.
-* rtl: the comparison with the RTL stops at registers that synthesis merged or renamed; structure: the constant outputs and unread inputs of the register port are not yet listed with their reasons.
+* rtl: the comparison with the RTL stops at registers that synthesis merged or renamed.
+
+After the run, the register port's 12 constant outputs and 32 unread inputs were listed under ``[[allow]]`` in the sign-off configuration, each group with its reason from the register map (response codes, word addresses, bits that no register has). ``signoff run signoff/estuary_hc.toml --only structure`` on F2's final netlist then read ``PASS  structure    7 of 7 items passed`` (``constant outputs that are listed: 12``, ``unread inputs that are listed: 32``), and the structure row left the pending list.
