@@ -259,6 +259,8 @@ F2's output stage misses because global placement spread ``u_ring_east``'s flops
 
 All 67 congested places in its report lie between x = 300 and 322 um, where the 545 east flops, their port stages and the pins crowd the 10.5 um channel east of the directory; the wire length was 273,000 um above F2's. The ring placement was taken out of the flow again (6126dd6); the scan port buffers stay, and have run through detailed placement only.
 
+A second trial on F2's placement inputs (flow at 6126dd6 with the ring script back, tree built, global route without repair) put the east flops in the band's east end instead, seven a row 4 um apart, clear of the directory's channel. Global routing overflowed far worse (6,158 in all, 1,893,745 um of wire), with the 2,380 congested places around x = 295 to 315 um and y = 58 to 84 um: the band's east end already holds the window control. The east station needs room that neither the directory's channel nor the window control takes, such as the free rows east of bank 7.
+
 Open
 ----
 
