@@ -268,6 +268,6 @@ Open
 * Clocks: insertion 503 ps and skew 110 ps on routed parasitics; 26 port registers over the port-skew bar; 91 clock pins over 60 ps of slew at the typical corner.
 * Electrical: 612 pins over 320 ps of slew at the slow corner; the scan port buffers.
 * DRC: two V1.S.2 markers.
-* rtl: the comparison with the RTL stops at registers that synthesis merged or renamed.
+* rtl: the comparison with the RTL pairs registers by name. The synthesized netlist (1_2_yosys.v) names ``u_win_ctrl.group_low_q`` (16 x 4 bits) as one vector ``group_low_q[0][0]`` to ``[0][63]`` and ``grant_window_q`` (16 x 8 bits) as ``[0][0..63]`` and ``[1][0..63]``, where the RTL has ``[i][j]``, and drives ``csr_rdata[30]`` from the register of ``csr_rdata[22]`` (both set only by the ID value 0x48430001). The 14 registers read as different are all in those arrays or fed by them.
 
 After the run, the register port's 12 constant outputs and 32 unread inputs were listed under ``[[allow]]`` in the sign-off configuration, each group with its reason from the register map (response codes, word addresses, bits that no register has). ``signoff run signoff/estuary_hc.toml --only structure`` on F2's final netlist then read ``PASS  structure    7 of 7 items passed`` (``constant outputs that are listed: 12``, ``unread inputs that are listed: 32``), and the structure row left the pending list.
