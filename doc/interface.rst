@@ -90,7 +90,7 @@ A window is 32 words of 32 bits, or 16 words of 64 bits. Offset o selects bank `
 Order and latency
 ~~~~~~~~~~~~~~~~~
 
-- A read with no contention is accepted at edge 0, and its response is sampled high at edge 6. The read latency is 6 cycles.
+- A read with no contention is accepted at edge 0, and its response is sampled high at edge 7. The read latency is 7 cycles.
 - Every access to a bank responds at a fixed latency from the cycle in which that bank granted it, and a bank grants one access a cycle, so two accesses to one bank never respond in the same cycle. A port responds to at most one access a cycle.
 - Requests of one port to one bank are served in the order in which they were accepted. Requests of one port to different banks may respond out of order, and are told apart by their tags.
 - Between ports the order is free. The slice behaves as if each bank performed its accesses one at a time in the order of their responses: a read returns the value of its word after every write to that word that responded in an earlier cycle, and after no write that responded later.

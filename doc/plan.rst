@@ -68,22 +68,29 @@ Edge n is the clock edge n cycles after the edge that samples the request at the
 edge  stage                                                                        place
 ====  ===========================================================================  ===========
 0     request sampled into the port queue                                          north zone
-1     the bank arbiter grants one entry, granted request registered per bank       north zone
-2     request registered at the bank (address, data, byte enables, tag, port)      bank column
-3     SRAM samples the address (a read, or the read of a read-modify-write)        bank
-4     SRAM data merged with forwarded data, read half or merged write registered   bank column
-5     response registered at the port through the response crossbar                north zone
+1     the bank arbiter picks one entry, pick registered per bank                   north zone
+2     the port takes one of the picks it holds, and the entry leaves the queue     north zone
+3     request registered at the bank (address, data, byte enables, tag, port)      bank column
+4     SRAM samples the address (a read, or the read of a read-modify-write)        bank
+5     SRAM data merged with forwarded data, read half or merged write registered   bank column
+6     response registered at the port through the response crossbar                north zone
 ====  ===========================================================================  ===========
 
-The neighbour samples the response at edge 6, so the uncontended read latency is 6 cycles against the specification's limit of 7. We keep the spare cycle for a second transport stage in case trial placement shows that a crossbar path needs one. Every access to a bank responds at a fixed latency from its grant, and a port gets at most one grant a cycle, so no two responses reach one port in the same cycle.
+The neighbour samples the response at edge 7, so the uncontended read latency is 7 cycles, the specification's limit. Every access to a bank responds at a fixed latency from its pick, and a port takes at most one pick a cycle, so no two responses reach one port in the same cycle.
+
+The pick is registered before the port chooses among its picks. In the first form of the allocator a port's queue offered, a bank picked and the port took one pick in the same cycle, and on the routed layout of run F2 that loop missed by 139 ps, with 743 ps in its 20 cells alone against 788 ps available. With the register the loop is cut into two paths of about half that depth: from the queues through the arbiters to the pick register, and from the pick register through the ports' choice to the queues. It costs the spare cycle of latency.
 
 Arbitration follows these rules:
 
-- Each port offers every entry of its queue. A bank grants the oldest eligible entry, in round robin over the ports, and an entry never passes an older entry of its own port to the same bank.
-- The arbiter grants bank b only when the bank can take the request in that slot. Fill and write-back claims come first, then a drain when the pending buffer is full, then threads. A drain also takes every slot that claims and threads leave idle.
-- The arbiter keeps each bank's pending-entry count at grant time. An entry is counted taken when a write that misses is granted, and counted free when a drain is granted.
-- A write whose address matches a pending entry, or a write still in flight to that bank, is a hit and takes no entry. An entry whose drain has already been granted is left out of this check, so a write to its address needs a free entry and is counted as taking one.
-- A write is granted only on a hit or with a free entry.
+- Each port offers every entry of its queue. A bank picks the oldest eligible entry, in round robin over the ports, and an entry never passes an older entry of its own port to the same bank.
+- A pick is held for two cycles after its edge. In stage 1 the port sees it and takes at most one of the picks it holds, the one of its oldest entry. In stage 2 the bank learns whether it was taken, the port's data cross to the bank, and the request is registered at the bank at the end of the cycle.
+- A bank passes over the port that it picked in the previous cycle, since that port's queue shows the same entry until the port's choice is registered. The round-robin pointer moves past a pick when the pick leaves stage 1 without a claim.
+- Fill and write-back claims come first: a claim takes the slot of the pick in stage 1 in the cycle of the claim, and the port does not take that pick. Then comes a drain when the pending buffer is full, then threads. A drain also takes every slot that threads leave idle.
+- A pick that its port did not take becomes, in stage 2, a drain of the entry that the drain choice gave in the pick's cycle, if there was one.
+- The arbiter keeps each bank's pending-entry count. A write in stage 1 or 2 counts as taking an entry, since its address reaches the bank only in stage 2. An entry is counted taken when a write that misses leaves stage 2 taken, and counted free when a drain leaves stage 1 without a claim or when a pick that was not taken turns into a drain.
+- A write whose address matches a pending entry, or a write still in flight to that bank, is a hit and takes no entry. An entry whose drain has already left stage 1 is left out of this check, so a write to its address needs a free entry and is counted as taking one.
+- A write is picked only when the count leaves an entry free. A full buffer drains first, and then picks no read either, when it has an entry that a drain can take.
+- A drain is chosen only when no write is in stage 1, since that write's address is not yet at the bank. It takes the oldest entry that matches no write in stage 2 and that no pick in stage 1 may drain.
 
 Bank pipeline
 -------------
@@ -93,7 +100,7 @@ Stage A is the cycle in which the bank request register drives the SRAM pins, an
 - In A the address is compared with every valid pending entry and with the operation in B, and the hits are registered.
 - In B the word is taken from, in order of priority, the result of the write that was in B one cycle earlier at the same address (the only bypass), the matching pending entry, or the SRAM data. A write then applies its byte enables to that word.
 - At the end of B a thread write updates the pending entry at its address or takes a free one. The operation in B carries the index of the entry that it will hold, and a bypass hit in A takes that index as its pending hit, so an address never has more than one entry.
-- A drain is granted with the index of the oldest entry that matches no write in flight. In its A it writes that entry's current data to the SRAM and frees it. It is cancelled only if the entry has been cleared by a fill or the operation in B is a write to the entry's address. A read in B may use the entry in the cycle that frees it.
+- A drain is granted with the index of the oldest entry that matches no write in flight (see the arbitration rules above). In its A it writes that entry's current data to the SRAM and frees it. It is cancelled only if the entry has been cleared by a fill or the operation in B is a write to the entry's address. A read in B may use the entry in the cycle that frees it.
 - A fill write clears any pending entry at its address at the end of its A, so stale writes of a window's last owner never reach the new packet.
 - A write-back read forwards exactly as a thread read does, so a beat contains every write that its banks accepted before it. Its data leave ``hc_access`` at a fixed latency after the claim, in claim order.
 - A thread write is reported to the window control in its grant cycle, with its window, so a write whose response has come out has always set its dirty bit.
@@ -305,4 +312,4 @@ Every bank takes one access a cycle, so the slice has 16 bank slots a cycle.
 
 The spare slots absorb the bank conflicts of random traffic, which the four-entry queues and the all-entry arbitration exist to fill. The workload run (``+test=workload``) measures the figure at 50% writes, and the throughput runs at 0% and 100%. The directory sees three accesses per window (the write at acquire, the write of VALID and the read at release), which is 0.75 a cycle at one window every four cycles. The VALID write must therefore write the whole word rather than read it first, which would take the directory to a full cycle.
 
-``PEND_DEPTH`` is the sizing parameter. One step moves the slice by about 2,400 cells. The trial synthesis sets it within 1 to 3 to come nearest 50,000 placed cells, among the depths at which the workload meets 3 accesses a cycle.
+``PEND_DEPTH`` is the sizing parameter. One step moves the slice by about 2,400 cells. The trial synthesis sets it within 1 to 3 to come nearest 50,000 placed cells, among the depths at which the workload meets 3 accesses a cycle. With the pick registered, the workload gave 2.498 accesses a cycle at depth 1 and 3.105 at depth 2, so the slice is built at depth 2. Each pick stage holds a write that counts as taking an entry, and at depth 1 a bank then takes one write in five cycles.

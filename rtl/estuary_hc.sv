@@ -1,6 +1,6 @@
 // Header-cache slice: thread access, window control, fill, write-back, registers and ring.
 module estuary_hc #(
-  parameter int PEND_DEPTH = 1
+  parameter int PEND_DEPTH = 2
 ) (
   // clock, reset, test
   input  logic         clk,

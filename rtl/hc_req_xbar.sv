@@ -32,16 +32,26 @@ module hc_req_xbar #(
   output logic [15:0][1:0]  request_index
 );
 
-  logic [15:0][7:0] thread_taken;    // thread_taken[b][p], in the cycle after the grant edge
+  logic [15:0][7:0] thread_taken;    // thread_taken[b][p], in the cycle of the transfer to the bank
 
   for (genvar b = 0; b < 16; b++) begin : g_bank
 
     // CLAIM
+    // A claim takes the bank slot of the pick made in the cycle before it, which is then in stage 1.
     logic claim;
 
     assign claim = claimed_half[b / 8];
 
-    // STAGE 1 REGISTER
+    // PICK REGISTERS
+    // Stage 1 holds the pick while the port chooses among its picks, stage 2 while the bank learns
+    // whether its pick was taken and the data cross.
+    logic       pick_thread_q;
+    logic       pick_write_q;
+    logic       pick_drain_q;
+    logic       pick_drain_ready_q;
+    logic [7:0] pick_port_q;
+    logic [1:0] pick_drain_index_q;
+
     logic       thread_q;
     logic       write_q;
     logic       drain_q;
@@ -49,10 +59,22 @@ module hc_req_xbar #(
     logic [7:0] port_q;
     logic [1:0] drain_index_q;
 
+    logic       pick_live;
+    logic       pick_drain_live;
+
+    assign pick_live       = pick_thread_q && !claim;
+    assign pick_drain_live = pick_drain_q && !claim;
+
+    always_comb begin
+      for (int p = 0; p < 8; p++) begin
+        bank_grant[p][b] = pick_thread_q && pick_port_q[p];
+      end
+    end
+
     // PICK TAKEN OR TURNED INTO A DRAIN
-    // A port may be picked by several banks and takes only one. A bank learns in the next
-    // cycle whether its pick was taken, and a pick that was not taken becomes a drain of the
-    // entry chosen in the pick's cycle, as a drain granted in that slot would have been.
+    // A port may be picked by several banks and takes only one. A bank learns two cycles after
+    // its pick whether it was taken, and a pick that was not taken becomes a drain of the entry
+    // chosen in the pick's cycle, as a drain granted in that slot would have been.
     logic taken;
     logic thread_valid;
     logic convert;
@@ -88,9 +110,8 @@ module hc_req_xbar #(
     end
 
     // PENDING-ENTRY SHADOW
-    // An entry is taken when a missing write is granted and freed when its drain is granted.
-    // The address of a granted write arrives in the next cycle with its data, so that cycle
-    // counts the write as taking an entry, and the compare settles the entry at its end.
+    // An entry is taken when a missing write reaches stage 2 taken, and freed when a drain leaves
+    // stage 1 without a claim or a pick not taken turns into a drain.
     logic [PEND_DEPTH-1:0]                 shadow_valid;
     logic [PEND_DEPTH-1:0][7:0]            shadow_window;
     logic [PEND_DEPTH-1:0][PEND_DEPTH-1:0] shadow_older;   // shadow_older[j][i]: entry j taken before entry i
@@ -100,7 +121,6 @@ module hc_req_xbar #(
     logic                  stage_hit;
     logic [1:0]            hit_index;
     logic [1:0]            free_index;
-    logic [PEND_DEPTH-1:0] free_slot;
     logic                  take_entry;
     logic [1:0]            write_index;
 
@@ -109,7 +129,6 @@ module hc_req_xbar #(
     always_comb begin
       hit_index = '0;
       free_index = '0;
-      free_slot = '0;
       for (int i = PEND_DEPTH - 1; i >= 0; i--) begin
         stage_match[i] = stage_write && shadow_valid[i] && shadow_window[i] == window_select;
         if (stage_match[i]) begin
@@ -117,8 +136,6 @@ module hc_req_xbar #(
         end
         if (!shadow_valid[i]) begin
           free_index = 2'(i);
-          free_slot = '0;
-          free_slot[i] = 1'b1;
         end
       end
     end
@@ -128,16 +145,27 @@ module hc_req_xbar #(
     assign write_index = stage_hit ? hit_index : free_index;
 
     // OPEN BANKS
-    // A full buffer drains first. When the only entry counted is the one of the write in
-    // stage 1 (PEND_DEPTH 1), reads pass and writes wait a slot rather than be checked for a hit.
-    logic full;
-    logic drain_first;
+    // The writes in both stages count as taking an entry, since neither is known to hit in time
+    // for the pick. A full buffer drains first when it has an entry that can be drained.
+    logic [2:0] occupied;
+    logic       full;
+    logic       drain_first;
+    logic [PEND_DEPTH-1:0] drain_held;   // entries that a pick in stage 1 may still drain
 
-    assign full        = &(shadow_valid | (free_slot & {PEND_DEPTH{thread_q && write_q}}));
-    assign drain_first = full && (|shadow_valid);
+    always_comb begin
+      occupied = 3'(thread_q && write_q) + 3'(pick_thread_q && pick_write_q);
+      for (int i = 0; i < PEND_DEPTH; i++) begin
+        occupied = occupied + 3'(shadow_valid[i]);
+        drain_held[i] = (pick_drain_q || (pick_thread_q && pick_drain_ready_q)) && pick_drain_index_q == 2'(i);
+      end
+    end
+
+    assign full        = occupied >= 3'(PEND_DEPTH);
+    assign drain_first = full && (|(shadow_valid & ~drain_held)) && !(pick_thread_q && pick_write_q);
 
     // DRAIN CHOICE
-    // The write granted in the last slot is still in B during a drain's A, so its entry waits.
+    // The write in stage 2 is still in B during a drain's A, so its entry waits. The write in
+    // stage 1 has no address at the bank yet, so no drain is chosen behind it.
     logic [PEND_DEPTH-1:0] drainable;
     logic [PEND_DEPTH-1:0] drain_pick;
     logic                  drain_any;
@@ -146,7 +174,7 @@ module hc_req_xbar #(
     always_comb begin
       drain_index = '0;
       for (int i = 0; i < PEND_DEPTH; i++) begin
-        drainable[i] = shadow_valid[i] && !stage_match[i] && !(convert && drain_index_q == 2'(i));
+        drainable[i] = shadow_valid[i] && !stage_match[i] && !(convert && drain_index_q == 2'(i)) && !drain_held[i];
       end
       for (int i = 0; i < PEND_DEPTH; i++) begin
         drain_pick[i] = drainable[i];
@@ -161,11 +189,11 @@ module hc_req_xbar #(
       end
     end
 
-    assign drain_any = |drainable;
+    assign drain_any = (|drainable) && !(pick_thread_q && pick_write_q);
 
     // ROUND ROBIN OVER PORTS
-    // The pointer moves past the port picked. A claim arrives late in the cycle, so it voids
-    // the pick rather than mask the requests, and the ports see the claims themselves.
+    // The port picked in the last cycle still shows the same entry, so it is passed over. The
+    // pointer moves past a pick that no claim took back.
     logic [7:0] requests;
     logic [7:0] priority_mask;     // ports after the last one picked
     logic [7:0] masked;
@@ -176,7 +204,8 @@ module hc_req_xbar #(
 
     always_comb begin
       for (int p = 0; p < 8; p++) begin
-        requests[p] = (read_request[p][b] && !drain_first) || (write_request[p][b] && !full);
+        requests[p] = ((read_request[p][b] && !drain_first) || (write_request[p][b] && !full))
+                    && !(pick_thread_q && pick_port_q[p]);
       end
     end
 
@@ -195,20 +224,19 @@ module hc_req_xbar #(
     always_comb begin
       picked_write = 1'b0;
       for (int p = 0; p < 8; p++) begin
-        bank_grant[p][b] = pick[p];
         picked_write = picked_write | (pick[p] & write_request[p][b]);
       end
     end
 
-    assign picked      = !claim && (|requests);
-    assign drain_grant = !claim && !(|requests) && drain_any;
+    assign picked      = |requests;
+    assign drain_grant = !picked && drain_any;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         priority_mask <= '0;
-      end else if (picked) begin
+      end else if (pick_live) begin
         for (int p = 0; p < 8; p++) begin
-          priority_mask[p] <= |(pick & 8'((1 << p) - 1));
+          priority_mask[p] <= |(pick_port_q & 8'((1 << p) - 1));
         end
       end
     end
@@ -228,7 +256,7 @@ module hc_req_xbar #(
                 shadow_older[i][j] <= 1'b0;
               end
             end
-          end else if ((drain_grant && drain_index == 2'(i)) || (convert && drain_index_q == 2'(i))) begin
+          end else if ((pick_drain_live && pick_drain_index_q == 2'(i)) || (convert && drain_index_q == 2'(i))) begin
             shadow_valid[i] <= 1'b0;
           end
         end
@@ -243,35 +271,55 @@ module hc_req_xbar #(
       end
     end
 
-    // STAGE 1 LOAD
+    // STAGE LOADS
+    logic pick_clk;
     logic request_clk;
+
+    hc_clock_gate u_pick_gate (
+      .clk         (clk),
+      .enable      (picked),
+      .test_enable (scan_en),
+      .gated_clk   (pick_clk)
+    );
 
     hc_clock_gate u_request_gate (
       .clk         (clk),
-      .enable      (picked),
+      .enable      (pick_live),
       .test_enable (scan_en),
       .gated_clk   (request_clk)
     );
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
+        pick_thread_q <= 1'b0;
+        pick_write_q <= 1'b0;
+        pick_drain_q <= 1'b0;
         thread_q <= 1'b0;
         write_q <= 1'b0;
         drain_q <= 1'b0;
       end else begin
-        thread_q <= picked;
-        write_q <= picked && picked_write;
-        drain_q <= drain_grant;
+        pick_thread_q <= picked;
+        pick_write_q <= picked && picked_write;
+        pick_drain_q <= drain_grant;
+        thread_q <= pick_live;
+        write_q <= pick_live && pick_write_q;
+        drain_q <= pick_drain_live;
       end
     end
 
     always_ff @(posedge clk) begin
-      drain_index_q <= drain_index;
-      drain_ready_q <= drain_any;
+      pick_drain_index_q <= drain_index;
+      pick_drain_ready_q <= drain_any;
+      drain_index_q <= pick_drain_index_q;
+      drain_ready_q <= pick_drain_ready_q;
+    end
+
+    always_ff @(posedge pick_clk) begin
+      pick_port_q <= pick;
     end
 
     always_ff @(posedge request_clk) begin
-      port_q <= pick;
+      port_q <= pick_port_q;
     end
 
     assign request_valid[b]  = thread_valid || drain_q || convert;
@@ -288,6 +336,7 @@ module hc_req_xbar #(
       if (rst_n) begin
         assert (!(take_entry && &shadow_valid));
         assert (!(drain_q && thread_q));
+        assert (!(pick_drain_q && pick_thread_q));
       end
     end
 

@@ -65,12 +65,3 @@ what = "unread_input"
 names = ["csr_wdata[4]", "csr_wdata[5]", "csr_wdata[6]", "csr_wdata[7]", "csr_wdata[10]", "csr_wdata[11]", "csr_wdata[12]", "csr_wdata[13]", "csr_wdata[14]", "csr_wdata[15]", "csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]", "csr_wstrb[2]", "csr_wstrb[3]"]
 reason = "the only writable bits are CONTROL 3:0 and 9:8 and the clear bits 1:0, so the other data bits and the strobes of bytes 2 and 3 are never read"
 
-[[coverage.exclude]]
-module = "hc_bank"
-text = ["if (a_index == 2'(i)) begin", "if (b_hit_index == 2'(i)) begin"]
-reason = "with PEND_DEPTH 1 every entry index that the crossbar sends is 0, so a_index and b_hit_index only ever load 0 and the single pass of each loop always matches"
-
-[[coverage.exclude]]
-module = "hc_req_xbar"
-text = ["if (stage_match[i]) begin", "assign write_index = stage_hit ? hit_index : free_index;"]
-reason = "with PEND_DEPTH 1 a write is granted only while the entry is free and no write is in stage 1, so a write in stage 1 never finds a valid entry and never hits"
