@@ -80,7 +80,7 @@ port                 width  dir  meaning
 
 A request is accepted at an edge where ``thr_req_valid`` and ``thr_req_ready`` are both high. Every accepted request, read or write, returns exactly one response with its tag. A write's response means that the write is visible to every later read. The byte enables of a read are ignored. A write with no byte enable set changes nothing and still responds, and it marks its half of the window dirty like any other write.
 
-Each port has a queue of four requests. ``thr_req_ready`` is registered and is high exactly when the queue has a free place at the next edge, taking the requests leaving the queue in this cycle into account.
+Each port has a queue of four requests. ``thr_req_ready`` is registered: it is high in the cycle after edge n exactly when the queue holds at most three requests after edge n, counting the request accepted and the request leaving at edge n.
 
 Addressing
 ~~~~~~~~~~
@@ -90,7 +90,7 @@ A window is 32 words of 32 bits, or 16 words of 64 bits. Offset o selects bank `
 Order and latency
 ~~~~~~~~~~~~~~~~~
 
-- A read with no contention is accepted at edge 0, and its response is sampled high at edge 7. The read latency is 7 cycles.
+- A read with no contention is accepted at edge 0, and its response is sampled high at edge 7. The read latency is 7 cycles. A read has no contention when no other request to its bank is waiting, its own port's included: a bank serves one port at most every second cycle, so two back-to-back accesses of one port to one bank respond two cycles apart.
 - Every access to a bank responds at a fixed latency from the cycle in which that bank granted it, and a bank grants one access a cycle, so two accesses to one bank never respond in the same cycle. A port responds to at most one access a cycle.
 - Requests of one port to one bank are served in the order in which they were accepted. Requests of one port to different banks may respond out of order, and are told apart by their tags.
 - Between ports the order is free. The slice behaves as if each bank performed its accesses one at a time in the order of their responses: a read returns the value of its word after every write to that word that responded in an earlier cycle, and after no write that responded later.

@@ -37,7 +37,8 @@ module hc_req_xbar #(
   for (genvar b = 0; b < 16; b++) begin : g_bank
 
     // CLAIM
-    // A claim takes the bank slot of the pick made in the cycle before it, which is then in stage 1.
+    // A claim takes the bank slot of the pick in stage 1, which is dropped. Its port is not passed
+    // over in the claim's cycle, and the pointer has not moved past it, so it comes first again.
     logic claim;
 
     assign claim = claimed_half[b / 8];
@@ -51,6 +52,7 @@ module hc_req_xbar #(
     logic       pick_drain_ready_q;
     logic [7:0] pick_port_q;
     logic [1:0] pick_drain_index_q;
+    logic       pick_keep_q;           // the round-robin pointer stays for a write held by the count
 
     logic       thread_q;
     logic       write_q;
@@ -192,20 +194,26 @@ module hc_req_xbar #(
     assign drain_any = (|drainable) && !(pick_thread_q && pick_write_q);
 
     // ROUND ROBIN OVER PORTS
-    // The port picked in the last cycle still shows the same entry, so it is passed over. The
-    // pointer moves past a pick that no claim took back.
+    // The port picked in the last cycle still shows the same entry, so it is passed over unless a
+    // claim took that pick back. The
+    // pointer moves past a pick when it leaves stage 1, except when the first port from the pointer
+    // offered a write that the count held back. That write then comes first once an entry is free,
+    // where moving on would let the other writers take every freed entry ahead of it.
+    logic [7:0] offers;
     logic [7:0] requests;
     logic [7:0] priority_mask;     // ports after the last one picked
     logic [7:0] masked;
     logic [7:0] pick;
+    logic [7:0] first_offer;
+    logic       keep;
     logic       picked;
     logic       drain_grant;
     logic       picked_write;
 
     always_comb begin
       for (int p = 0; p < 8; p++) begin
-        requests[p] = ((read_request[p][b] && !drain_first) || (write_request[p][b] && !full))
-                    && !(pick_thread_q && pick_port_q[p]);
+        offers[p]   = (read_request[p][b] || write_request[p][b]) && !(pick_live && pick_port_q[p]);
+        requests[p] = offers[p] && ((read_request[p][b] && !drain_first) || (write_request[p][b] && !full));
       end
     end
 
@@ -213,11 +221,23 @@ module hc_req_xbar #(
 
     always_comb begin
       pick = '0;
+      first_offer = '0;
       for (int p = 7; p >= 0; p--) begin
         if (masked[p] || (masked == '0 && requests[p])) begin
           pick = '0;
           pick[p] = 1'b1;
         end
+        if ((offers[p] && priority_mask[p]) || ((offers & priority_mask) == '0 && offers[p])) begin
+          first_offer = '0;
+          first_offer[p] = 1'b1;
+        end
+      end
+    end
+
+    always_comb begin
+      keep = 1'b0;
+      for (int p = 0; p < 8; p++) begin
+        keep = keep | (first_offer[p] & write_request[p][b] & full);
       end
     end
 
@@ -234,7 +254,7 @@ module hc_req_xbar #(
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         priority_mask <= '0;
-      end else if (pick_live) begin
+      end else if (pick_live && !pick_keep_q) begin
         for (int p = 0; p < 8; p++) begin
           priority_mask[p] <= |(pick_port_q & 8'((1 << p) - 1));
         end
@@ -310,6 +330,7 @@ module hc_req_xbar #(
     always_ff @(posedge clk) begin
       pick_drain_index_q <= drain_index;
       pick_drain_ready_q <= drain_any;
+      pick_keep_q <= keep;
       drain_index_q <= pick_drain_index_q;
       drain_ready_q <= pick_drain_ready_q;
     end
