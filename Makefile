@@ -164,13 +164,14 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb
 route: $(RESULTS)/5_route.odb
 
 # ECO AFTER ROUTING
-# Slew, setup and hold are repaired on extracted parasitics and the changed nets routed again. The stage
-# is not in the chain yet: on run F2's layout its detailed route did not converge (millions of markers in
-# the first pass) and was stopped. Once it is, 5_route.odb is copied from 5_4_eco.odb and .sdc. The
-# detailed router's result depends on its thread count, so the stage keeps five threads. Setup repair
-# works the total slack of the worst 10% of the failing endpoints, as after global routing.
+# Slew, setup and hold are repaired on extracted parasitics, the changed cells legalized, every wire
+# removed and the block routed again from a new global route. The stage is not in the chain: on run
+# F2's layout it routed clean, but the new routes of the clock and of the unchanged nets left setup at
+# -198.7 ps against -138.9 ps before it. Once it is, 5_route.odb is copied from 5_4_eco.odb and .sdc.
+# The detailed router's result depends on its thread count, so the stage keeps six threads. Setup
+# repair works the total slack of the worst 10% of the failing endpoints, as after global routing.
 .PHONY: eco
-ECO_CORES           := 5
+ECO_CORES           := 6
 ECO_TNS_END_PERCENT := 10
 $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_route.odb $(SECTIONS)/eco.mk $(call hashed,flow/eco.tcl) \
                         $(call hashed,flow/flow.sdc) $(call hashed,constraints/func.sdc)

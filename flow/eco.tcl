@@ -139,6 +139,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 est::set_parasitics_src placement
 
+
 # The resizer finds slew misses on the extracted parasitics but places repeaters on its Steiner estimate,
 # which reads some routed nets far short (net15513 of run F2: 50 fF extracted, 14 fF estimated). Repair
 # runs again with the estimate's wire resistance and capacitance scaled up, so it buffers what is left.
@@ -197,12 +198,6 @@ dict for {name master} $cells_now {
         }
     }
 }
-# Only signal nets are rerouted: the resizer leaves the clock tree alone, and the count of changed clock
-# nets below says so. The global-route hook is not sourced, since it routes the whole block and balances
-# the tree again.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-global_route -start_incremental
 detailed_placement
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -213,9 +208,15 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 lap "placement"
 
-# INCREMENTAL ROUTING
-# Nets whose pins changed or moved lose their wires. The global router tracks no change made before
-# -start_incremental, so one pin of each is disconnected and connected again to mark it for rerouting.
+# ROUTING AGAIN
+# Every wire is removed and the block is routed again from a new global route. Kept wires failed on run
+# F2's layout: a wire read back from the database that joins a scan flop's or a clock gate's M2 strap
+# away from the pin's access points stops the router with DRT-1231, and with those nets removed as well
+# the first pass beside the repaired cells still had 1.46 million markers. An incremental global route
+# gives no guides to the nets that the repair made before it started (they were left unrouted), and
+# started before the repair it stops the resizer with GRT-0703. The resizer leaves the clock tree alone,
+# and the count of changed clock nets below says so. The global-route hook is not sourced, since it
+# balances the tree again.
 set rerouted {}
 dict for {name members} [net_signatures] {
     if {![dict exists $nets_routed $name] || [dict get $nets_routed $name] ne $members} {
@@ -232,141 +233,39 @@ foreach name $changed_cells {
 }
 set clock_nets 0
 foreach name [dict keys $rerouted] {
-    set net [$block findNet $name]
     if {[dict exists $clock_net_names $name]} {
         incr clock_nets
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
-        $iterm disconnect
-        $iterm connect $net
     }
 }
 if {$clock_nets > 0} {
     utl::warn FLW 960 "$clock_nets clock nets changed by the ECO"
 }
 utl::info FLW 961 "[llength $changed_cells] cells changed, $vt_swaps Vt swaps kept in place,\
-    [dict size $rerouted] nets to reroute"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_5_4_eco.rpt
-lap "global route"
+    [dict size $rerouted] nets changed"
 
-# NETS ON STRAPPED PINS
-# Scan flops' D, SI and SE pins and the clock gates' pins have an M2 strap, which a route may join
-# away from the pin's access points. Read back from the database, such a wire puts the pin in routing
-# windows that hold none of its access points, and the router stops with DRT-1231 (on F2's layout in
-# the first pass, with no cell changed). Those nets are routed again on their guides.
-set straps {}
-foreach library [[ord::get_db] getLibs] {
-    foreach master [$library getMasters] {
-        foreach mterm [$master getMTerms] {
-            set shapes {}
-            foreach mpin [$mterm getMPins] {
-                foreach box [$mpin getGeometry] {
-                    set layer [[$box getTechLayer] getName]
-                    if {$layer in {M1 M2}} {
-                        lappend shapes [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-                    }
-                }
-            }
-            if {[$mterm getSigType] eq "SIGNAL" && [lsearch -index 0 $shapes M2] >= 0} {
-                dict set straps [$master getName]/[$mterm getName] $shapes
-            }
-        }
-    }
-}
-set strapped {}
-set strapped_clock_nets 0
-set decoder [odb::dbWireDecoder]
+set removed_wires 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    set pins {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        set key [$master getName]/[[$iterm getMTerm] getName]
-        if {![dict exists $straps $key]} continue
-        lassign [$inst getLocation] x y
-        set flip_x [expr {[$inst getOrient] in {MY R180}}]
-        set flip_y [expr {[$inst getOrient] in {MX R180}}]
-        set shapes {}
-        foreach shape [dict get $straps $key] {
-            lassign $shape layer x0 y0 x1 y1
-            if {$flip_x} {
-                lassign [list [expr {[$master getWidth] - $x1}] [expr {[$master getWidth] - $x0}]] x0 x1
-            }
-            if {$flip_y} {
-                lassign [list [expr {[$master getHeight] - $y1}] [expr {[$master getHeight] - $y0}]] y0 y1
-            }
-            lappend shapes [list $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
-        }
-        # access points as stored and as mirrored with the cell
-        set access {}
-        foreach point [$iterm getPrefAccessPoints] {
-            lassign [$point getPoint] px py
-            lappend access [list [expr {$x + $px}] [expr {$y + $py}]]
-            if {$flip_x} {
-                set px [expr {[$master getWidth] - $px}]
-            }
-            if {$flip_y} {
-                set py [expr {[$master getHeight] - $py}]
-            }
-            lappend access [list [expr {$x + $px}] [expr {$y + $py}]]
-        }
-        lappend pins [list $shapes $access]
-    }
-    if {$pins eq ""} continue
+    odb::dbWire_destroy [$net getWire]
+    incr removed_wires
+}
+utl::info FLW 962 "$removed_wires wires removed for routing again"
 
-    # wire points, and vias with 20 nm for their enclosure
-    set points {}
-    set layer ""
-    set current {}
-    $decoder begin [$net getWire]
-    while {[set opcode [$decoder next]] != 12} {
-        switch $opcode {
-            0 - 1 - 2 - 3 {
-                set layer [[$decoder getLayer] getName]
-            }
-            4 - 5 {
-                set current [lrange [$decoder getPoint] 0 1]
-                lappend points [list $layer {*}$current 0]
-            }
-            6 - 7 {
-                set via [expr {$opcode == 6 ? [$decoder getVia] : [$decoder getTechVia]}]
-                set bottom [[$via getBottomLayer] getName]
-                set top [[$via getTopLayer] getName]
-                lappend points [list $bottom {*}$current 20] [list $top {*}$current 20]
-                set layer [expr {$layer eq $bottom ? $top : $bottom}]
-            }
-        }
-    }
-    foreach pin $pins {
-        lassign $pin shapes access
-        foreach point $points {
-            lassign $point layer px py margin
-            if {[list $px $py] in $access} continue
-            foreach shape $shapes {
-                lassign $shape shape_layer x0 y0 x1 y1
-                if {$shape_layer eq $layer && $px >= $x0 - $margin && $px <= $x1 + $margin
-                        && $py >= $y0 - $margin && $py <= $y1 + $margin} {
-                    dict set strapped [$net getName] 1
-                }
-            }
-        }
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_5_4_eco.rpt
+
+set unguided {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[llength [$net getGuides]] == 0} {
+        lappend unguided [$net getName]
     }
 }
-dict for {name value} $strapped {
-    if {[dict exists $clock_net_names $name]} {
-        incr strapped_clock_nets
-    }
-    odb::dbWire_destroy [[$block findNet $name] getWire]
+if {[llength $unguided] > 0} {
+    utl::error FLW 965 "[llength $unguided] nets have no global route guides, among them [lrange $unguided 0 9]"
 }
-utl::info FLW 962 "[dict size $strapped] nets joined on a pin strap are routed again,\
-    $strapped_clock_nets of them clock nets"
-lap "strapped nets"
+lap "global route"
 
 # New cells' supply pins are connected before routing, or the router sees them open on the rails.
 global_connect
@@ -381,13 +280,30 @@ append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 detailed_route {*}$route_args
+
+# Antennas are repaired as in the flow's routing step.
+set antenna_rounds 0
+if {[repair_antennas]} {
+    detailed_route {*}$route_args
+}
+while {[check_antennas] && [incr antenna_rounds] < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    detailed_route {*}$route_args
+}
 lap "detailed route"
 
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_routed.odb
 if {![design_is_routed]} {
-    error "Design has unrouted nets."
+    set unrouted {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend unrouted "[$net getName] ([llength [$net getGuides]] guides)"
+        }
+    }
+    utl::error FLW 966 "[llength $unrouted] nets are unrouted, among them [lrange $unrouted 0 9]"
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 set drc_markers 0
@@ -414,8 +330,7 @@ puts $handle [join $figures \n]
 puts $handle "\nCells\n"
 puts $handle [join $cell_changes \n]
 puts $handle "\nChanged cells [llength $changed_cells], rerouted nets [dict size $rerouted], clock nets among them $clock_nets"
-puts $handle "Vt swaps kept in place $vt_swaps, nets joined on a pin strap and routed again [dict size $strapped]\
-    ($strapped_clock_nets clock nets)"
+puts $handle "Vt swaps kept in place $vt_swaps, wires removed and routed again $removed_wires"
 puts $handle "Detailed route: $drc_markers violations at the end"
 puts $handle "\nTimes\n"
 puts $handle [join $laps \n]
