@@ -87,10 +87,10 @@ Arbitration follows these rules:
 - A bank passes over the port that it picked in the previous cycle, since that port's queue shows the same entry until the port's choice is registered, unless a claim took that pick back. The round-robin pointer moves past a pick when the pick leaves stage 1, except when the first port from the pointer offered a write that the count held back: the pointer then stays at that port, other ports' eligible requests are still picked, and the held write is first once an entry is free.
 - Fill and write-back claims come first. A claim takes the bank slot of the pick in stage 1, and that pick is dropped: the port does not take it, it frees no entry and does not turn into a drain, and the pointer does not move past it. Since its port is not passed over in the claim's cycle and the pointer still points at it, the same port comes first in that cycle's pick, for the next slot. A claim in every second cycle of a half (a fill and a write-back window in flight) therefore delays a pick by one slot and never starves it. Then comes a drain when the pending buffer is full, then threads. A drain also takes every slot that threads leave idle.
 - A pick that its port did not take becomes, in stage 2, a drain of the entry that the drain choice gave in the pick's cycle, if there was one.
-- The arbiter keeps its own table of each bank's pending entries (valid, window and age), and the count and the drain choice read that table, never the bank's. A write in stage 1 or 2 counts as taking an entry, since its address reaches the bank only in stage 2. An entry enters the table, and becomes a drain candidate, when a write that misses leaves stage 2 taken, with the index that the arbiter gives it. It leaves the table when its drain leaves stage 1 without a claim, or when a pick that was not taken turns into a drain of it, so it is never drained twice.
+- The arbiter keeps its own table of each bank's pending entries (valid, window and age), and the count and the drain choice read that table, never the bank's. A write in stage 2, or in stage 1 unless a claim takes it back in that cycle, counts as taking an entry, since its address reaches the bank only in stage 2. An entry enters the table, and becomes a drain candidate, when a write that misses leaves stage 2 taken, with the index that the arbiter gives it. It leaves the table when its drain leaves stage 1 without a claim, or when a pick that was not taken turns into a drain of it, so it is never drained twice.
 - A write whose address matches a pending entry, or a write still in flight to that bank, is a hit and takes no entry. An entry whose drain has left stage 1 without a claim is out of the table, so a write to its address needs a free entry and is counted as taking one.
 - A write is picked only when the count leaves an entry free. A full buffer drains first, and then picks no read either, when it has an entry that a drain can take.
-- A drain is chosen only when no write is in stage 1, since that write's address is not yet at the bank. It takes the oldest entry that matches no write in stage 2 and that no pick in stage 1 may drain.
+- A drain is chosen only when no write goes on from stage 1, since that write's address is not yet at the bank. It takes the oldest entry that matches no write in stage 2 and that no pick going on from stage 1 may drain. A pick that a claim takes back in the cycle counts for neither rule, so the dropped write or drain can be picked again at once.
 
 Bank pipeline
 -------------

@@ -148,22 +148,28 @@ module hc_req_xbar #(
 
     // OPEN BANKS
     // The writes in both stages count as taking an entry, since neither is known to hit in time
-    // for the pick. A full buffer drains first when it has an entry that can be drained.
+    // for the pick, except a write that a claim takes back in this cycle. Counted, or holding back
+    // the drain choice, that write kept itself from being picked again in the claim's cycle, and
+    // with a claim in every second cycle it was never served. A full buffer drains first when it
+    // has an entry that can be drained.
+    logic       held_write;            // write in stage 1 that goes on to stage 2
     logic [2:0] occupied;
     logic       full;
     logic       drain_first;
-    logic [PEND_DEPTH-1:0] drain_held;   // entries that a pick in stage 1 may still drain
+    logic [PEND_DEPTH-1:0] drain_held;   // entries that a pick going on from stage 1 may still drain
+
+    assign held_write = pick_thread_q && pick_write_q && !claim;
 
     always_comb begin
-      occupied = 3'(thread_q && write_q) + 3'(pick_thread_q && pick_write_q);
+      occupied = 3'(thread_q && write_q) + 3'(held_write);
       for (int i = 0; i < PEND_DEPTH; i++) begin
         occupied = occupied + 3'(shadow_valid[i]);
-        drain_held[i] = (pick_drain_q || (pick_thread_q && pick_drain_ready_q)) && pick_drain_index_q == 2'(i);
+        drain_held[i] = (pick_drain_q || (pick_thread_q && pick_drain_ready_q)) && !claim && pick_drain_index_q == 2'(i);
       end
     end
 
     assign full        = occupied >= 3'(PEND_DEPTH);
-    assign drain_first = full && (|(shadow_valid & ~drain_held)) && !(pick_thread_q && pick_write_q);
+    assign drain_first = full && (|(shadow_valid & ~drain_held)) && !held_write;
 
     // DRAIN CHOICE
     // The write in stage 2 is still in B during a drain's A, so its entry waits. The write in
@@ -191,7 +197,7 @@ module hc_req_xbar #(
       end
     end
 
-    assign drain_any = (|drainable) && !(pick_thread_q && pick_write_q);
+    assign drain_any = (|drainable) && !held_write;
 
     // ROUND ROBIN OVER PORTS
     // The port picked in the last cycle still shows the same entry, so it is passed over unless a
