@@ -116,4 +116,71 @@ Model findings
      - The fill clears after the write in B has updated its entry, so a write accepted just before a fill never survives it.
      - bank pipeline model, ``+test=collide`` (L4 case)
 
-The bank pipeline model follows the plan's arbiter, which reads the bank's entry table. The RTL arbiter keeps its own copy of the entries and gives out the entry index at the grant, so its structure is not what the model checked. The bench cases above run on the RTL, and a model of the RTL's own arbiter is still to be written.
+The bank pipeline model of the first allocator followed the plan's arbiter, which read the bank's entry table. The model of the registered pick follows the arbiter as built, with its own entry table (below).
+
+Review of the registered pick
+-----------------------------
+
+The allocator was changed after run F2 so that a bank's pick is registered before the port chooses among its picks (Design plan, Thread access pipeline). The change was reviewed in the same way, from the requirements and the plan alone, by a reader who had no part in it. The reader stepped each case edge by edge through the rules as written, and ran the three serious ones in a small cycle model of one bank. The plan and the RTL were then fixed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 9 33 22
+
+   * - case
+     - severity
+     - fix or reason for none
+     - covering test or run
+   * - A1. A fill and a write-back window in flight can claim one half in every second cycle. A claimed pick was dropped and its port passed over in the next cycle, so a lone read picked in the wrong phase met a claim at every pick and was never served, and at ``PEND_DEPTH`` 1 the drain of the only entry likewise.
+     - serious
+     - A claimed pick's port is not passed over in the claim's cycle, and the pointer has not moved past it, so the same port comes first in that cycle's pick, for the next slot.
+     - ``+test=latency`` (``reads_behind_writeback_burst`` and ``reads_under_churn``, read-start sweeps against claim bursts and a full-rate stream, which fail on the RTL before the fix), bank pipeline model
+   * - A2. Three writers and one reader on one bank at ``PEND_DEPTH`` 2, all misses. Each time the count freed, the pointer stood at the first two writers, and the read picked while the third writer was held moved the pointer back past it, so the third writer was never served.
+     - serious
+     - The pointer stays at a port whose write the count holds back, while other ports' eligible requests are still picked, so that write is first once an entry is free. The statement of row M1 that the RTL's rule had the same effect as the model's held only for two ports.
+     - ``+test=collide`` (``three_writers_one_reader`` on every bank; before the fix a write of port 3 waited 133 cycles), ``+test=latency`` (``held_write_keeps_pointer``)
+   * - A3. Read against the bank's table, an entry whose drain had left stage 1 still looked valid, so an idle slot could drain it a second time and the count went below zero.
+     - serious
+     - The count and the drain choice read the arbiter's own entry table, from which an entry leaves when its drain leaves stage 1 without a claim. The plan now says so. The RTL already worked this way.
+     - ``+test=collide`` (``idle_entry_then_three``, data check; it also passes on the RTL before the review, which already kept its own table), bank pipeline model (table against the bank at every edge)
+   * - A4. The rule that a pick not taken becomes a drain had no exception for a claimed pick, which would free an entry that stays in the bank.
+     - minor
+     - A claimed pick is dropped, frees nothing and never becomes a drain.
+     - bank pipeline model with claims
+   * - A5. A drain taken back by a claim had "left stage 1", so a later write to its address would be counted as a miss while the bank merged it into the entry.
+     - minor
+     - Only a drain that leaves stage 1 without a claim takes its entry out of the table.
+     - bank pipeline model with claims
+   * - A6. The plan did not say how a registered pick names its queue entry. With a compacting queue a pick could name a different request after an older one left.
+     - minor
+     - Entries sit in fixed slots with an age order, and a pick names the port's oldest entry for the bank. A slot emptied at an edge holds no pick registered there, since only its own bank could have picked it and that bank passes over the port.
+     - ``+test=collide`` (``third_entry_on_leave``, data check)
+   * - A7. The ready rule ("a free place at the next edge, taking the requests leaving in this cycle into account") could be read so that a registered ready must rise in the cycle in which the leaving entry is chosen.
+     - minor
+     - The Interface specification gives the rule as a formula: ready after edge n is high exactly when the queue holds at most three requests after edge n.
+     - every run (ready check against the queue occupancy)
+   * - A8. Two back-to-back reads of one port to one bank: the second waits for the pass-over and answers two cycles after the first, at 8 cycles, while the Interface specification did not say whether that counts as contention.
+     - minor
+     - A read has no contention only when no other request to its bank is waiting, its own port's included, and the specification gives the two-cycle spacing.
+     - ``+test=latency`` (``same_bank_pair``, 7 cycles and then 2 more)
+   * - A9. The plan did not say when an entry becomes a drain candidate (when its write is counted taken, or when it appears in the bank), which changes the write rate at ``PEND_DEPTH`` 1 from one in five cycles to one in seven.
+     - minor
+     - An entry enters the arbiter's table and becomes a candidate when its write leaves stage 2 taken, with the index the arbiter gives it.
+     - bank pipeline model
+
+The bank pipeline model was then rebuilt on the arbiter as built, with the port's take or refusal as a free input, and found one more case:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 9 33 22
+
+   * - case
+     - severity
+     - fix or reason for none
+     - covering test or run
+   * - M5. With a claim in every second cycle of a half, a write dropped by a claim still counted as taking an entry and still stopped the drain choice in the claim's cycle, so it was held back there and dropped again at the next claim, at both depths.
+     - serious
+     - A pick that a claim takes back counts for neither rule in the claim's cycle, so it is picked again at once.
+     - bank pipeline model (wait bound 48 cycles at ``PEND_DEPTH`` 1, 32 at 2, with claims), case ``claimed_pick_depth1``
+
+The review found the latency (7 cycles, at the limit), the slot budget and the two single-cycle paths sound. Its timing estimate for each half of the old loop was about 464 ps against 788 ps available; placement of the first form of the change measured the worst path into the port queues at 672.7 ps (run record "Registered pick").

@@ -619,9 +619,13 @@ package hc_ref_model;
     // A fill read names its window and handle.
     function void fill_read(int window, int half, logic [23:0] read_handle, int limit);
       hc_acquire acquire;
+      bit stale;
       acquire = acquire_of[window];
-      if (acquire == null || acquire.responded || state[window] != WIN_FILLING && state[window] != WIN_FAILING
-          || acquire.window != window) begin
+      stale = 1;
+      if (acquire != null)
+        stale = acquire.responded || state[window] != WIN_FILLING && state[window] != WIN_FAILING
+                || acquire.window != window;
+      if (stale) begin
         acquire = null;
         foreach (acquires[i]) begin
           if (!acquires[i].resolved && acquires[i].handle == read_handle && acquires[i].allowed[window]
@@ -673,7 +677,9 @@ package hc_ref_model;
       end else begin
         counters.add_corrected(single_errors);
       end
-      if (acquire == null || acquire.responded)
+      if (acquire == null)
+        return;
+      if (acquire.responded)
         return;
       if (double_error) begin
         acquire.failures[half]++;
@@ -773,12 +779,15 @@ package hc_ref_model;
     function hc_release release_accepted(int window, logic [5:0] tag, longint at_edge);
       hc_release release_entry;
       hc_acquire acquire;
+      bit landed;
       release_entry = new(next_id++, window, tag, at_edge);
       acquire = acquire_of[window];
+      landed = 0;
+      if (acquire != null)
+        landed = acquire.landed[0] && acquire.landed[1] && !acquire.exhausted;
       if (state[window] == WIN_VALID && held[window] && owner[window] == tag) begin
         release_entry.ok_allowed = 1;
-      end else if (state[window] == WIN_FILLING && acquire != null && acquire.landed[0] && acquire.landed[1]
-                   && !acquire.exhausted && owner[window] == tag && !release_pending(window)) begin
+      end else if (state[window] == WIN_FILLING && landed && owner[window] == tag && !release_pending(window)) begin
         // Both halves have landed, so the window may be VALID inside already.
         release_entry.ok_allowed = 1;
         release_entry.bad_allowed = 1;
@@ -849,8 +858,12 @@ package hc_ref_model;
           end
           pass_release(release_entry);
         end
-        if (acquire_of[window] != null && !acquire_of[window].responded)
-          acquire_of[window].released_early = 1;
+        // Nested, not joined by &&: a line-coverage build of Verilator 5.046
+        // dereferenced the null handle here.
+        if (acquire_of[window] != null) begin
+          if (!acquire_of[window].responded)
+            acquire_of[window].released_early = 1;
+        end
         for (int h = 0; h < 2; h++) begin
           if (release_entry.beat_required[h] && !release_entry.beat_sent[h])
             error($sformatf("release of window %0d answered OK without writing back dirty half %0d", window, h));

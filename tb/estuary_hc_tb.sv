@@ -196,6 +196,8 @@ module estuary_hc_tb;
   bit churn_primed = 0;          // enough windows picked ahead to release one every slot
   int churn_pool_min = 40;
   int churn_pool_max = 200;
+  int churn_write_ports [$];     // ports of the dirtying writes, any when empty
+  int churn_quiet_bank = -1;     // bank that the dirtying writes leave alone
   int handle_counter = 1;
   longint churn_slots = 0;
   longint churn_releases = 0;

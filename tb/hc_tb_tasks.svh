@@ -260,6 +260,20 @@
 
   // WINDOW CHURN
 
+  function automatic int churn_write_port();
+    if (churn_write_ports.size() == 0)
+      return $urandom_range(0, 7);
+    return churn_write_ports[$urandom_range(0, churn_write_ports.size() - 1)];
+  endfunction
+
+  function automatic int churn_offset(int half);
+    int offset;
+    do
+      offset = half*16 + $urandom_range(0, 15);
+    while (offset / 2 == churn_quiet_bank);
+    return offset;
+  endfunction
+
   // Acquire one window every four cycles and release one every four cycles,
   // each with both halves dirty, as the throughput workload asks.
   function automatic void churn_step();
@@ -276,7 +290,7 @@
         retiring.push_back(window);
         for (int h = 0; h < 2; h++)
           if (!window_table.dirty_sure[window][h])
-            void'(threads.push($urandom_range(0, 7), 1, window, h*16 + $urandom_range(0, 15), random_word(), 4'hf));
+            void'(threads.push(churn_write_port(), 1, window, churn_offset(h), random_word(), 4'hf));
       end
       churn_slots++;
       if (retiring.size() >= 12)

@@ -69,6 +69,8 @@
     int id;
     int latency;
     int worst;
+    int claimed_worst;
+    longint at_edge;
     logic [31:0] data;
     start_up();
     fill_pool(4);
@@ -79,23 +81,48 @@
         window = threads.pool[$urandom_range(0, threads.pool.size() - 1)];
         offset = 2*b + $urandom_range(0, 1);
 
-        // Read of a word at rest, then of a word with a write pending in its bank.
+        // Read of a word at rest, then one taken one to four cycles after a
+        // write to its bank from another port, so that the write is still in
+        // flight or pending when the read is picked.
         for (int step = 0; step < 2; step++) begin
           if (step == 1) begin
-            thread_write((p + 1) % PORTS, window, offset, random_word(), 4'($urandom_range(1, 15)));
-            wait_cycles($urandom_range(0, 2));
+            at_edge = edge_count + 2;
+            void'(threads.push((p + 1) % PORTS, 1, window, 2*b + $urandom_range(0, 1), random_word(),
+                               4'($urandom_range(1, 15)), at_edge));
+            id = threads.push(p, 0, window, offset, 32'h0, 4'h0, at_edge + $urandom_range(1, 4));
+          end else begin
+            id = threads.push(p, 0, window, offset, 32'h0, 4'h0);
           end
-          id = threads.push(p, 0, window, offset, 32'h0, 4'h0);
           wait_thread(id);
           latency = int'(threads.result_edge[id] - threads.result_accept[id]);
           if (latency > worst)
             worst = latency;
-          if (latency != 6)
-            bench_fail($sformatf("uncontended read on port %0d bank %0d took %0d cycles, expected 6", p, b, latency));
+          if (latency != 7)
+            bench_fail($sformatf("uncontended read on port %0d bank %0d took %0d cycles, expected 7", p, b, latency));
           wait_cycles(2);
         end
       end
     end
+
+    note("Reads behind a pick that its port did not take");
+    for (int n = 0; n < 4*BANKS; n++)
+      untaken_pick_drain(n % BANKS);
+
+    note("A write held by the count keeps the pointer");
+    for (int n = 0; n < 2*BANKS; n++)
+      held_write_keeps_pointer(n % BANKS, n < BANKS ? 0 : $urandom_range(1, PORTS - 1));
+
+    note("Two reads of one bank from one port at consecutive edges");
+    for (int b = 0; b < BANKS; b++)
+      for (int i = 0; i < 2; i++)
+        same_bank_pair(b, $urandom_range(0, PORTS - 1));
+
+    note("Reads of a half claimed by a burst of write-backs");
+    claimed_worst = 0;
+    for (int half = 0; half < 2; half++)
+      for (int readers = 1; readers <= 2; readers++)
+        for (int offset = 0; offset < 16; offset++)
+          reads_behind_writeback_burst(half, readers, offset, claimed_worst);
 
     note("Back-to-back traffic on one port, checked for data only.");
     for (int i = 0; i < 200; i++) begin
@@ -105,6 +132,11 @@
     end
     wait_thread(id);
     thread_read(0, window, 0, data);
+
+    note("Reads of one bank at offsets from a full-rate acquire and release stream");
+    reads_under_churn(0, claimed_worst);
+    reads_under_churn(1, claimed_worst);
+    $display("longest read behind claims %0d cycles", claimed_worst);
     empty_pool();
     check_quiet();
     $display("FIGURE read_latency_cycles %0d", worst);
@@ -220,6 +252,249 @@
   function automatic int read_at(int port, word_t word, longint at_edge);
     return threads.push(port, 0, word.window, word.offset, 32'h0, 4'h0, at_edge);
   endfunction
+
+  function automatic void expect_latency(string what, int id, longint accept_edge, int latency);
+    if (threads.result_accept[id] != accept_edge)
+      bench_fail($sformatf("%s accepted at edge %0d, offered for edge %0d", what, threads.result_accept[id],
+                           accept_edge));
+    else if (threads.result_edge[id] - accept_edge != latency)
+      bench_fail($sformatf("%s took %0d cycles, expected %0d", what, threads.result_edge[id] - accept_edge,
+                           latency));
+  endfunction
+
+  // Both banks pick port P in the cycle before edge 3 and P takes bank A's,
+  // so the other pick must drain the bank's only pending entry. The read at
+  // edge 6 then finds room and is picked at once.
+  task automatic untaken_pick_drain(int bank);
+    int windows [$];
+    int other_bank;
+    int port;
+    int writer;
+    int second_writer;
+    int reader;
+    int first_id;
+    int second_id;
+    int late_id;
+    longint start;
+    word_t pending;
+    word_t fresh;
+    word_t elsewhere;
+    while (!threads.idle())
+      @(posedge clk);
+    wait_cycles(8);
+    pick_windows(2, windows);
+    pending = word_in_bank(bank, windows[0]);
+    fresh = word_in_bank(bank, windows[1]);
+    other_bank = (bank + 1 + $urandom_range(0, BANKS - 2)) % BANKS;
+    elsewhere = word_in_bank(other_bank, threads.pool[$urandom_range(0, threads.pool.size() - 1)]);
+    port = $urandom_range(0, PORTS - 3);
+    writer = other_port(port);
+    second_writer = random_range(port + 1, PORTS - 1);
+    do
+      reader = $urandom_range(0, PORTS - 1);
+    while (reader == port || reader == second_writer);
+
+    start = edge_count + 3;
+    write_at(writer, pending, start - 1);
+    first_id = read_at(port, elsewhere, start);
+    second_id = read_at(port, elsewhere, start + 1);
+    void'(read_at(port, pending, start + 2));
+    write_at(second_writer, fresh, start + 4);
+    late_id = read_at(reader, fresh, start + 6);
+    wait_thread(late_id);
+    wait_thread(second_id);
+    expect_latency($sformatf("read of bank %0d on idle port %0d", other_bank, port), first_id, start, 7);
+    expect_latency($sformatf("read of bank %0d passed over for port %0d", other_bank, port), second_id, start + 1, 8);
+    expect_latency($sformatf("read of bank %0d after an untaken pick became a drain", bank), late_id, start + 6, 7);
+    while (!threads.idle())
+      @(posedge clk);
+  endtask
+
+  // Two writes fill the count, so the write of port H, first from the
+  // pointer, is held while a read of a later port is picked. Two drains
+  // follow, and once an entry is free the held write must come before the
+  // write of a port after the reader.
+  task automatic held_write_keeps_pointer(int bank, int rotation);
+    int windows [$];
+    int reader;
+    int competitor;
+    int held_id;
+    int competitor_id;
+    int read_id;
+    longint start;
+    while (!threads.idle())
+      @(posedge clk);
+    wait_cycles(8);
+    pick_windows(4, windows);
+    reader = $urandom_range(2, 5);
+    competitor = random_range(reader + 1, 7);
+
+    start = edge_count + 3;
+    write_at((7 + rotation) % PORTS, word_in_bank(bank, windows[0]), start);
+    write_at(rotation, word_in_bank(bank, windows[1]), start + 1);
+    held_id = threads.push((1 + rotation) % PORTS, 1, windows[2], 2*bank + $urandom_range(0, 1), random_word(),
+                           4'($urandom_range(1, 15)), start + 2);
+    read_id = read_at((reader + rotation) % PORTS, word_in_bank(bank, windows[$urandom_range(0, 3)]), start + 2);
+    competitor_id = threads.push((competitor + rotation) % PORTS, 1, windows[3], 2*bank + $urandom_range(0, 1),
+                                 random_word(), 4'($urandom_range(1, 15)), start + 2);
+    wait_thread(held_id);
+    wait_thread(competitor_id);
+    expect_latency($sformatf("read of bank %0d while the count holds writes", bank), read_id, start + 2, 7);
+    expect_latency($sformatf("write of bank %0d held by the count", bank), held_id, start + 2, 10);
+    if (threads.result_edge[competitor_id] <= threads.result_edge[held_id])
+      bench_fail($sformatf("bank %0d: write of port %0d answered at edge %0d, not after the held write of port %0d at edge %0d",
+                           bank, (competitor + rotation) % PORTS, threads.result_edge[competitor_id],
+                           (1 + rotation) % PORTS, threads.result_edge[held_id]));
+    while (!threads.idle())
+      @(posedge clk);
+  endtask
+
+  // Offsets 2k and 2k+1 from one port at consecutive edges. The bank serves
+  // the port at most every second cycle, so the second answers two cycles
+  // after the first.
+  task automatic same_bank_pair(int bank, int port);
+    int window;
+    int first_id;
+    int second_id;
+    longint start;
+    while (!threads.idle())
+      @(posedge clk);
+    wait_cycles(8);
+    window = threads.pool[$urandom_range(0, threads.pool.size() - 1)];
+    start = edge_count + 3;
+    first_id = threads.push(port, 0, window, 2*bank, 32'h0, 4'h0, start);
+    second_id = threads.push(port, 0, window, 2*bank + 1, 32'h0, 4'h0, start + 1);
+    wait_thread(second_id);
+    wait_thread(first_id);
+    expect_latency($sformatf("first of two reads of bank %0d on port %0d", bank, port), first_id, start, 7);
+    if (threads.result_edge[second_id] != threads.result_edge[first_id] + 2)
+      bench_fail($sformatf("second read of bank %0d on port %0d answered at edge %0d, the first at edge %0d",
+                           bank, port, threads.result_edge[second_id], threads.result_edge[first_id]));
+  endtask
+
+  // Reads of one bank alone or from two ports at once, taken at an offset
+  // from a stream of claims on its half. Each claim can cost a pick one
+  // slot, so the bound is the uncontended latency plus the claims that can
+  // fall on the read, plus one slot for the second port.
+  task automatic claimed_reads(int bank, int window, int readers, longint at_edge, int bound, string what,
+                               inout int worst);
+    int ports [$];
+    int ids [2];
+    int latency;
+    int port;
+    ports.delete();
+    while (ports.size() < readers) begin
+      port = $urandom_range(0, PORTS - 3);
+      if (!(port inside {ports}))
+        ports.push_back(port);
+    end
+    foreach (ports[i])
+      ids[i] = threads.push(ports[i], 0, window, 2*bank + $urandom_range(0, 1), 32'h0, 4'h0, at_edge);
+    foreach (ports[i])
+      wait_thread(ids[i]);
+    foreach (ports[i]) begin
+      latency = int'(threads.result_edge[ids[i]] - threads.result_accept[ids[i]]);
+      if (latency > worst)
+        worst = latency;
+      if (threads.result_accept[ids[i]] != at_edge)
+        bench_fail($sformatf("%s: read of port %0d accepted at edge %0d, offered for edge %0d", what, ports[i],
+                             threads.result_accept[ids[i]], at_edge));
+      else if (latency > bound)
+        bench_fail($sformatf("%s: read of bank %0d on port %0d (%0d reading) took %0d cycles, bound %0d", what,
+                             bank, ports[i], readers, latency, bound));
+    end
+  endtask
+
+  // Four windows dirty in both halves, released in consecutive cycles with
+  // no fill in flight, give four write-back claims on each half. A read of
+  // one bank of a half is taken at offsets 0 to 15 from the first release.
+  task automatic reads_behind_writeback_burst(int half, int readers, int offset, inout int worst);
+    int windows [$];
+    int bank;
+    int window;
+    int ids [$];
+    longint start;
+    if (threads.pool.size() < 6)
+      fill_pool(8);
+    while (!threads.idle())
+      @(posedge clk);
+    bank = 8*half + $urandom_range(0, 7);
+    window = threads.pool[0];
+    for (int i = 0; i < 4; i++)
+      windows.push_back(threads.pool[1 + i]);
+    foreach (windows[i]) begin
+      threads.pool_remove(windows[i]);
+      for (int h = 0; h < 2; h++)
+        void'(threads.push(PORTS - 1, 1, windows[i], 16*h + 2*((bank + 1 + $urandom_range(0, 6)) % 8)
+                           + $urandom_range(0, 1), random_word(), 4'hf));
+    end
+    while (!threads.idle())
+      @(posedge clk);
+    wait_cycles(8);
+
+    start = edge_count + 3;
+    foreach (windows[i])
+      ids.push_back(commands.push_release(windows[i], commands.window_tag[windows[i]], start + i));
+    claimed_reads(bank, window, readers, start + offset, 7 + 4 + readers - 1,
+                  $sformatf("write-back burst, offset %0d", offset), worst);
+    foreach (ids[i]) begin
+      wait_command(ids[i]);
+      expect_status($sformatf("release %0d of the burst", i), commands.result_status[ids[i]], STATUS_OK);
+    end
+  endtask
+
+  // Acquires and releases at the full rate with packet memory at fixed
+  // delays, so that each half takes two claims in every four cycles. Reads
+  // of one bank go at twelve consecutive offsets of an eight-cycle grid.
+  task automatic reads_under_churn(int half, inout int worst);
+    int bank;
+    int window;
+    int acquired;
+    int released;
+    longint base;
+    longint at_edge;
+    bank = 8*half + $urandom_range(0, 7);
+    window = threads.pool[$urandom_range(0, threads.pool.size() - 1)];
+    threads.pool_remove(window);
+    packet_memory.read_delay_min = 3;
+    packet_memory.read_delay_max = 3;
+    packet_memory.write_delay_min = 3;
+    packet_memory.write_delay_max = 3;
+    packet_memory.credit_delay_min = 1;
+    packet_memory.credit_delay_max = 1;
+    churn_write_ports = '{PORTS - 2, PORTS - 1};
+    churn_quiet_bank = bank;
+    churn_pool_min = 16;
+    churn_pool_max = 64;
+    fill_pool(24);
+    churn_acquire = 1;
+    churn_release = 1;
+    wait_cycles(300);
+
+    acquired = commands.acquire_ok_count;
+    released = commands.release_ok_count;
+    base = edge_count;
+    for (int k = 0; k < 12; k++) begin
+      for (int readers = 1; readers <= 2; readers++) begin
+        at_edge = edge_count + 3;
+        while ((at_edge - base) % 8 != k % 8)
+          at_edge++;
+        claimed_reads(bank, window, readers, at_edge, 7 + 2 + readers - 1,
+                      $sformatf("full-rate churn, offset %0d", k), worst);
+        wait_cycles($urandom_range(1, 3));
+      end
+    end
+    acquired = commands.acquire_ok_count - acquired;
+    released = commands.release_ok_count - released;
+    if (4*acquired < edge_count - base - 16 || 4*released < edge_count - base - 16)
+      bench_fail($sformatf("churn gave %0d fills and %0d write-backs in %0d cycles", acquired, released,
+                           edge_count - base));
+
+    wind_down();
+    churn_write_ports.delete();
+    churn_quiet_bank = -1;
+    threads.pool.push_back(window);
+  endtask
 
   // Entries X and Y pending, a drain, then X and Z written in consecutive
   // cycles from other ports; a lost write shows as stale data in the reads.
@@ -444,6 +719,118 @@
     end
   endtask
 
+  // Ports 1 to 3 write one bank in every cycle that they are ready, each
+  // write to a window that no recent write used, while port 0 reads the
+  // bank. Every write of port 3 must answer within 64 cycles.
+  task automatic three_writers_one_reader(int bank, int writes);
+    int last_id [4];
+    int latency;
+    int worst;
+    int window;
+    int ids [$];
+    word_t written [$];
+    word_t word;
+    for (int i = 0; i < writes; i++) begin
+      for (int p = 1; p < 4; p++) begin
+        word = word_in_bank(bank, threads.pool[(3*i + p) % threads.pool.size()]);
+        written.push_back(word);
+        last_id[p] = threads.push(p, 1, word.window, word.offset, random_word(), 4'($urandom_range(1, 15)));
+        if (p == 3)
+          ids.push_back(last_id[p]);
+      end
+    end
+    for (int i = 0; i < 2*writes; i++) begin
+      window = threads.pool[$urandom_range(0, threads.pool.size() - 1)];
+      last_id[0] = read_at(0, word_in_bank(bank, window), 0);
+    end
+    foreach (ids[i])
+      wait_thread(ids[i]);
+    worst = 0;
+    foreach (ids[i]) begin
+      latency = int'(threads.result_edge[ids[i]] - threads.result_accept[ids[i]]);
+      if (latency > worst)
+        worst = latency;
+    end
+    if (worst > 64)
+      bench_fail($sformatf("bank %0d: a write of port 3 waited %0d cycles with ports 1 and 2 writing and port 0 reading",
+                           bank, worst));
+    while (!threads.idle())
+      @(posedge clk);
+    foreach (written[i])
+      void'(read_at(4 + i % 4, written[i], 0));
+    while (!threads.idle())
+      @(posedge clk);
+  endtask
+
+  // One pending entry in a bank with nothing else to do, so that its drain
+  // is chosen, then writes to three other windows of the bank from three
+  // ports in consecutive cycles, at offsets 1 to 8 from the first write.
+  task automatic idle_entry_then_three(int repeats);
+    int windows [$];
+    int bank;
+    int port;
+    int gap;
+    word_t words [4];
+    longint at_edge;
+    for (int n = 0; n < repeats; n++) begin
+      while (!threads.idle())
+        @(posedge clk);
+      wait_cycles(6);
+      pick_windows(4, windows);
+      bank = n % BANKS;
+      gap = 1 + (n / BANKS) % 8;
+      foreach (words[i])
+        words[i] = word_in_bank(bank, windows[i]);
+      at_edge = edge_count + 2;
+      port = $urandom_range(0, PORTS - 1);
+      write_at(port, words[0], at_edge);
+      for (int i = 1; i < 4; i++) begin
+        port = other_port(port);
+        write_at(port, words[i], at_edge + gap + i - 1);
+      end
+      at_edge = at_edge + gap + 3 + $urandom_range(0, 6);
+      foreach (words[i])
+        void'(read_at($urandom_range(0, 7), words[i], at_edge + $urandom_range(0, 2)));
+    end
+    while (!threads.idle())
+      @(posedge clk);
+  endtask
+
+  // One port queues writes to two banks of a window, and a write to a third
+  // bank follows two to five edges after the first, so that one of them is
+  // the edge where the first leaves. Every other pass another port reads
+  // the first bank at the same edge, which can move that edge by one. The
+  // whole window is read back.
+  task automatic third_entry_on_leave(int repeats);
+    int banks [$];
+    int window;
+    int port;
+    int bank;
+    longint at_edge;
+    for (int n = 0; n < repeats; n++) begin
+      while (!threads.idle())
+        @(posedge clk);
+      wait_cycles(6);
+      banks.delete();
+      while (banks.size() < 3) begin
+        bank = $urandom_range(0, BANKS - 1);
+        if (!(bank inside {banks}))
+          banks.push_back(bank);
+      end
+      window = threads.pool[$urandom_range(0, threads.pool.size() - 1)];
+      port = $urandom_range(0, PORTS - 1);
+      at_edge = edge_count + 3;
+      if (n % 8 >= 4)
+        void'(read_at(other_port(port), word_in_bank(banks[0], window), at_edge));
+      write_at(port, word_in_bank(banks[0], window), at_edge);
+      write_at(port, word_in_bank(banks[1], window), at_edge + 1);
+      write_at(port, word_in_bank(banks[2], window), at_edge + 2 + n % 4);
+      while (!threads.idle())
+        @(posedge clk);
+      read_window(window);
+    end
+  endtask
+
   // A stale write to a free window waits in its bank while readers keep the
   // bank busy, the window is acquired and filled, then the bank goes idle.
   // The new packet must not see the old write.
@@ -557,6 +944,10 @@
     one_word_all_ports(40);
     bank_bursts(600);
     oldest_entry_hog(16);
+    for (int b = 0; b < BANKS; b++)
+      three_writers_one_reader(b, 24);
+    idle_entry_then_three(8*BANKS);
+    third_entry_on_leave(64);
 
     note("Random traffic on a few words of two banks");
     for (int phase = 0; phase < 4; phase++) begin
@@ -640,6 +1031,28 @@
     threads.pool_remove(commands.result_window[second_id]);
     release_clean(commands.result_window[second_id]);
     packet_memory.extra_delay.delete();
+  endtask
+
+  // Eight acquires in flight, each with one half failing every landing and
+  // the other landing clean, the failing half alternating.
+  task automatic one_half_failing_in_flight(int first_failing);
+    logic [23:0] handle;
+    int ids [$];
+    int failing;
+    set_reread_limit(3);
+    for (int i = 0; i < 8; i++) begin
+      handle = next_handle();
+      failing = (i + first_failing) % 2;
+      for (int r = 0; r < 4; r++)
+        packet_memory.add_plan(handle, failing, r % 2 == 0 ? INJECT_DOUBLE_ALL : INJECT_DOUBLE);
+      ids.push_back(commands.push_acquire(handle, commands.fresh_tag()));
+    end
+    foreach (ids[i]) begin
+      wait_command(ids[i]);
+      expect_status($sformatf("acquire %0d of eight with half %0d failing every landing", i,
+                              (i + first_failing) % 2), commands.result_status[ids[i]], STATUS_ERROR);
+    end
+    packet_memory.plan.delete();
   endtask
 
   // The window is filled, read and released, so its words are known, then
@@ -754,6 +1167,11 @@
     note("Re-reads exhausted on either half with an acquire queued behind");
     for (int i = 0; i < 12; i++)
       exhaust_half(i % 2, i / 2 * 2);
+    check_quiet();
+
+    note("One half failing alone in every fill slot");
+    one_half_failing_in_flight(0);
+    one_half_failing_in_flight(1);
     check_quiet();
 
     note("Limits 0, 1 and 15");
@@ -1014,6 +1432,17 @@
     threads.stop_generators();
     settle();
     empty_pool(40);
+    check_quiet();
+
+    note("Writes to every half of every free window, then each acquired and released clean");
+    for (int w = 0; w < WINDOWS; w++)
+      for (int h = 0; h < 2; h++)
+        id = threads.push((2*w + h) % PORTS, 1, w, 16*h + $urandom_range(0, 15), random_word(),
+                          4'($urandom_range(0, 15)));
+    wait_thread(id);
+    settle();
+    fill_pool(256);
+    empty_pool(0);
     check_quiet();
     packet_memory.read_delay_min = 1;
     packet_memory.read_delay_max = 4;
