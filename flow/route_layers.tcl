@@ -5,14 +5,14 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # CLOCK TRUNK RULE
-# The trunk and the H-tree down to the region buffers run up to 160 um each; double width on M6 and M7
-# halves their resistance and double spacing keeps signal coupling off them. On M4 and M5 the rule keeps
-# the default width: at double width there the detailed router of run F7 ended its passes with 60 to
-# 130 Rect Only markers, all on these nets. The nets below the regions stay on the default rule, since
-# there are about 1,600 of them.
+# The trunk and the H-tree down to the region buffers run up to 160 um each, and double spacing keeps
+# signal coupling off them. The rule keeps the default width: in run F7, double width on M4 to M7 gave
+# the sign-off deck 51 markers of M4.W.3, M5.W.3 and M7.W.3 (a width may not be an even multiple of the
+# minimum), which only a widened wire can break, and the detailed router ended with 50 markers, all on
+# these nets and clk, most of them Rect Only on M5. The nets below
+# the regions stay on the default rule, since there are about 1,600 of them.
 if {[[ord::get_db_block] findNonDefaultRule clock_trunk] eq "NULL"} {
     create_ndr -name clock_trunk \
-        -width {M4 0.024 M5 0.024 M6 0.064 M7 0.064} \
         -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
 }
 set trunk_nets 0
