@@ -177,6 +177,60 @@ Each row is one flow run of ``estuary_hc`` at the slow corner (SS, 0.63 V, 100 C
      - 0
      - not reached
      - not read
+   * - A1
+     - 51ee2bb
+     - detailed placement
+     - -89.3 (ideal clocks)
+     - -3,627.2
+     - not read
+     - not reached
+     - not reached
+     - not read
+   * - A2
+     - de8db2a
+     - detailed placement
+     - +24.6 (ideal clocks)
+     - 0.0
+     - not read
+     - not reached
+     - not reached
+     - 23,061 synthesized (cells and SRAMs)
+   * - F5
+     - 51ee2bb
+     - global route (stopped in repair)
+     - -163.9 before repair, -106.3 at round 1,470
+     - -63,084.3 before repair
+     - not read
+     - 0
+     - not reached
+     - not read
+   * - F6
+     - de8db2a
+     - global route (stopped after it)
+     - -64.7
+     - -1,161.6
+     - -0.9
+     - 0
+     - not reached
+     - not read
+   * - F7
+     - 19700b1
+     - sign-off
+     - -63.5
+     - -10,080
+     - -27.5
+     - 0
+     - 50 router markers, 55 DRC markers
+     - 27,068 (15,457 of cells, 11,611 of SRAM outlines)
+   * - E4
+     - 51ee2bb
+     - repair after routing on F2's layout, routed again
+     - -198.7
+     - -19,392.8
+     - -43.1
+     - not read
+     - 0 router violations
+     - not read
 
 Up to P4, hold is read before the clock tree and without hold repair, so it only shows that hold repair will be needed. From P5 on, it is read after hold repair, with the fast corner alone loaded.
 
@@ -188,12 +242,14 @@ F1's timing is the global-route report after its repair, with both corners loade
 
 C2 to C5 are clock-tree trials of the layer fix, the balance on global routes and three tree forms, E3 is the third placement of the east ring station, and F4 is a clean checkout with all of them, stopped in the repair after global routing; all are in the run record "Closure after the second full run", which also gives the rtl check on the new synthesis and the first try of a repair after routing on F2's layout.
 
-Records: `Trial synthesis and PEND_DEPTH <trial_synthesis.rst>`_, `Placement timing <placement_timing.rst>`_, `Clock tree <clock_tree.rst>`_, `Routing <routing.rst>`_, `First full run <first_full_run.rst>`_, `Second full run <second_full_run.rst>`_, `Closure after the second full run <closure.rst>`_.
+A1 and A2 are placement trials of the allocator loop (pins at the middle of the north edge, and the registered pick), F5 to F7 clean checkouts with the registered pick or just before it, and E4 the second form of the repair after routing; all are in the run record "Registered pick". A1 and A2 are read with ideal clocks, F6 from the global-route report with both corners loaded (setup slow, hold fast), F7 from the sign-off command as F2, and E4 on its own extraction.
+
+Records: `Trial synthesis and PEND_DEPTH <trial_synthesis.rst>`_, `Placement timing <placement_timing.rst>`_, `Clock tree <clock_tree.rst>`_, `Routing <routing.rst>`_, `First full run <first_full_run.rst>`_, `Second full run <second_full_run.rst>`_, `Closure after the second full run <closure.rst>`_, `Registered pick <registered_pick.rst>`_.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 51ee2bb: ``rtl/`` and ``design.json`` have not changed since, and every run from P4 to C3 synthesizes the same netlist. From C4 on the project's synthesis script keeps memories at the RTL's word width, so that flops keep the RTL's names; the RTL is the same and the netlist has 75,089 cells. From here on an RTL change needs a reason from a report, a review or a failing test, and each such change is listed here with that reason. None has been made: the reports of the first full pass (run F1) point to the clock tree, the flow's repair and the router's access to the SRAM pins, not to the RTL, and the scan ports stood in the RTL from the start.
+The RTL is frozen at commit 51ee2bb: ``rtl/`` and ``design.json`` have not changed since, and every run from P4 to C3 synthesizes the same netlist. From C4 on the project's synthesis script keeps memories at the RTL's word width, so that flops keep the RTL's names; the RTL is the same and the netlist has 75,089 cells. From here on an RTL change needs a reason from a report, a review or a failing test, and each such change is listed below with that reason. The reports of the first full pass (run F1) pointed to the clock tree, the flow's repair and the router's access to the SRAM pins, not to the RTL, and the scan ports stood in the RTL from the start. The outline stays as fixed at the freeze (below), so a change that adds cells raises the utilization.
 
 .. list-table::
    :header-rows: 1
@@ -216,3 +272,23 @@ The RTL is frozen at commit 51ee2bb: ``rtl/`` and ``design.json`` have not chang
    * - outline at 46% and 2:1
      - core 320.1 x 160.1 um (51,253 um2), die 324.4 x 164.4 um, core inset 2.16 um
      - floorplan log of run F1 (FLW-0902, IFP-0101)
+
+RTL changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - reason
+   * - de8db2a
+     - bank picks registered before the ports choose (read latency 7), ``PEND_DEPTH`` 2
+     - run F2's worst setup path, the one-cycle allocator loop: 743 of 788 ps in its cells alone on the routed layout (run record "Closure after the second full run"); at depth 1 the new allocator gave 2.498 accesses a cycle
+   * - 19700b1
+     - a claimed pick's port comes first again, the pointer waits at a write held by the count
+     - review of the registered pick, cases A1 and A2 (Design review)
+   * - ccb1a5d
+     - a pick that a claim takes back counts for neither the count nor the drain rule
+     - bank pipeline model of the registered pick, case M5 (Design review)
+
+At 19700b1 (run F7) synthesis gives 82,975 cells (18,846 flops) and 23,200 um2 with the SRAMs, against 75,089 cells and about 22,100 um2 at the freeze, and the cells and SRAMs after the scan swap take 49% of the core (floorplan log of run F7), where the freeze's took 46%.
