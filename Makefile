@@ -164,28 +164,29 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb
 route: $(RESULTS)/5_route.odb
 
 # ECO AFTER ROUTING
-# Slew, setup and hold are repaired on extracted parasitics, the changed cells legalized and the block
-# routed again along the flow's global route, with new guides only for the changed nets. The stage is
-# not in the chain: on run F7's layout (trial E7) the repair met every check on its estimate, and after
-# the new detailed route setup read -175.2 ps against -63.5 ps before it, with 108 slew misses. A few
-# nets that the repair had made took far longer routes than estimated, and the trunk, widened for the
-# trial, reached its quadrants 34 ps later. The detailed router's result depends on its thread count,
+# Slew, capacitance, setup and hold are repaired on extracted parasitics, the changed cells legalized and
+# the changed nets routed again, while every other net keeps its wires. The stage repeats this for up to
+# ECO_ROUNDS rounds and ends on an extraction. The detailed router's result depends on its thread count,
 # so the stage keeps 14 threads, as the flow's routing does. Setup repair works the total slack of the
 # worst 10% of the failing endpoints, as after global routing.
 .PHONY: eco
 ECO_CORES           := 14
 ECO_TNS_END_PERCENT := 10
 $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_route.odb $(SECTIONS)/eco.mk $(call hashed,flow/eco.tcl) \
-                        $(call hashed,flow/flow.sdc) $(call hashed,constraints/func.sdc)
+                        $(call hashed,flow/flow.sdc) $(call hashed,constraints/func.sdc) $(call hashed,flow/shift_hold.sdc)
 	$(ORFS) NUM_CORES=$(ECO_CORES) TNS_END_PERCENT=$(ECO_TNS_END_PERCENT) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
 	    RUN_LOG_NAME_STEM=5_4_eco run
 
 eco: $(RESULTS)/5_4_eco.odb
 
 # FINAL
-# The final report writes the database, DEF, netlist and SPEF; the GDS is streamed from the DEF.
-$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(SECTIONS)/final.mk $(call hashed,flow/final.tcl)
-	$(ORFS) NUM_CORES=$(CTS_CORES) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+# The final report takes the ECO's layout in place of the flow's density fill, which the project does not
+# use, writes the database, DEF, netlist and SPEF; the GDS is streamed from the DEF.
+$(RESULTS)/6_final.odb: $(RESULTS)/5_4_eco.odb $(SECTIONS)/final.mk $(call hashed,flow/final.tcl)
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/6_1_fill.odb
+	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/6_final.sdc
+	$(ORFS) NUM_CORES=$(CTS_CORES) do-6_report
 
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS) NUM_CORES=$(CTS_CORES) do-gds

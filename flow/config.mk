@@ -130,13 +130,22 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # slack reached -72.4 ps in round 440, and 370 more rounds took the total from -11.3 to -10.2 ns only.
 export ECO_SLEW_MARGIN           = 20
 
-# Hold is repaired to 10 ps on extracted parasitics. Once no endpoint is left under the margin that
-# the resizer can still mend, it keeps inserting buffers: on run F7's layout with 15 ps (trial E6) it met
-# hold with 2,387 buffers by round 960 and then grew the area by another 2.3% over 10,000 rounds, held
-# back by a bank's SRAM data input at 14.97 ps whose setup allowed no more delay.
-export ECO_HOLD_MARGIN           = 10
+# Hold is repaired to 5 ps on extracted parasitics, as in the flow. Once no endpoint is left under the
+# margin that the resizer can still mend, it keeps inserting buffers: on run F7's layout with 15 ps
+# (trial E6) it met hold with 2,387 buffers by round 960 and then grew the area by another 2.3% over
+# 10,000 rounds, held back by a bank's SRAM data input at 14.97 ps whose setup allowed no more delay.
+# Unchanged nets keep their wires through the stage, so their slack moves only with their neighbours.
+export ECO_HOLD_MARGIN           = 5
 export ECO_WIRE_RC_SCALES        = 2 3
 export ECO_SETUP_MAX_ITERATIONS  = 500
+export ECO_ROUNDS                = 2
+
+# Shift mode's register-port hold is added to the functional constraints for the repair. With both
+# corners loaded, the register clock takes the slow corner's latency up to its divider at the fast corner
+# too, so against the core clock's mean these inputs read up to about 70 ps worse than a session of the
+# fast corner alone shows, and the repair gives them more delay than shift mode needs; their setup
+# budget is most of the register clock's 1,666 ps period.
+export ECO_EXTRA_SDC             = $(PROJECT_ROOT)/flow/shift_hold.sdc
 
 # FINAL
 # The fakeram macros have abstracts only, so the GDS leaves their cells empty.

@@ -32,12 +32,15 @@ proc extract {stem} {
     }
     set ::clock_tree_built 1
     source $::env(TIMING_SDC)
+    foreach sdc $::env(ECO_EXTRA_SDC) {
+        source $sdc
+    }
     set_propagated_clock [all_clocks]
 }
 
 proc count_violators {corner check} {
     set file $::env(OBJECTS_DIR)/5_4_eco_violators.rpt
-    set format [expr {$check eq "-max_slew" ? "slack_only" : "end"}]
+    set format [expr {$check in {-max_slew -max_capacitance} ? "slack_only" : "end"}]
     report_check_types $check -violators -scenes $corner -digits 1 -no_line_splits -format $format > $file
     set count 0
     set worst 0
@@ -53,21 +56,27 @@ proc count_violators {corner check} {
     return [list $count $worst]
 }
 
+# Figures of one point of the stage; returns the number of setup, hold, slew and capacitance misses.
 proc record_figures {point} {
     global figures
+    set misses 0
     foreach corner $::env(CORNERS) {
         set scene [sta::find_scene $corner]
         foreach {side check name} {max -max_delay setup min -min_delay hold} {
             lassign [count_violators $corner $check] failing
-            lappend figures [format "%-22s %-5s %-6s worst %8s ps  TNS %10s ps  failing %5d" $point $corner $name \
+            incr misses $failing
+            lappend figures [format "%-30s %-5s %-6s worst %8s ps  TNS %10s ps  failing %5d" $point $corner $name \
                 [sta::format_time [sta::worst_slack_scene $scene $side] 1] \
                 [sta::format_time [sta::total_negative_slack_scene_cmd $scene $side] 1] $failing]
         }
         lassign [count_violators $corner -max_slew] pins worst
-        lappend figures [format "%-22s %-5s slew   pins over the limit %5d  worst %s ps" $point $corner $pins \
-            [expr {$pins ? $worst : "-"}]]
+        lassign [count_violators $corner -max_capacitance] cap_pins
+        incr misses [expr {$pins + $cap_pins}]
+        lappend figures [format "%-30s %-5s slew   pins over the limit %5d  worst %s ps; capacitance pins over %d" \
+            $point $corner $pins [expr {$pins ? $worst : "-"}] $cap_pins]
     }
     puts [join [lrange $figures end-5 end] \n]
+    return $misses
 }
 
 proc inventory {} {
@@ -120,183 +129,14 @@ proc net_signatures {} {
     return $signatures
 }
 
-# BEFORE REPAIR
+# ROUNDS
+# Each round extracts the layout, repairs slew, capacitance, setup and hold on the extracted parasitics,
+# places the changed cells and routes the block again, every unchanged net along its old guides. Nets
+# that the repair made are only estimated until the next round extracts them (trial E7: a buffer that
+# the repair placed on its Steiner estimate drove 66.3 fF once routed, and its far loads saw 747 ps of
+# slew), which is why the stage runs more than one round. The stage ends on a round's extraction, once
+# nothing is left to repair or after ECO_ROUNDS rounds of repair.
 define_process_corner -ext_model_index 0 X
-extract 5_4_eco_before
-record_figures "routed"
-lap "extraction"
-
-set cells_routed [inventory]
-set nets_routed [net_signatures]
-set status {}
-foreach inst [$block getInsts] {
-    dict set status [$inst getName] [$inst getPlacementStatus]
-}
-
-# REPAIR
-# Nets keep their extracted parasitics; nets made by the resizer get the placement estimate until they
-# are routed and extracted again.
-remove_fillers
-est::set_parasitics_src placement
-
-
-# The resizer finds slew misses on the extracted parasitics but places repeaters on its Steiner estimate,
-# which reads some routed nets far short (net15513 of run F2: 50 fF extracted, 14 fF estimated). Repair
-# runs again with the estimate's wire resistance and capacitance scaled up, so it buffers what is left.
-set cells_step [inventory]
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
-set rc_file $::env(PLATFORM_DIR)/setRC.tcl
-if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
-    set rc_file $::env(LAYER_PARASITICS_FILE)
-}
-set handle [open $rc_file]
-set found [regexp {set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} [read $handle] -> resistance capacitance]
-close $handle
-if {!$found} {
-    error "No signal wire estimate in $rc_file"
-}
-foreach scale $::env(ECO_WIRE_RC_SCALES) {
-    set_wire_rc -signal -resistance [expr {$resistance * $scale}] -capacitance [expr {$capacitance * $scale}]
-    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
-}
-source $rc_file
-set cells_now [inventory]
-record_cells "slew" $cells_step $cells_now
-lap "slew repair"
-
-set cells_step $cells_now
-repair_timing_helper -setup -max_iterations $::env(ECO_SETUP_MAX_ITERATIONS)
-set cells_now [inventory]
-record_cells "setup" $cells_step $cells_now
-lap "setup repair"
-
-set cells_step $cells_now
-set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_MARGIN)
-repair_timing_helper -hold
-set cells_now [inventory]
-record_cells "hold" $cells_step $cells_now
-lap "hold repair"
-record_figures "repaired, estimated"
-
-# PLACEMENT OF CHANGED CELLS
-# Every cell that kept its footprint is locked, so only new and resized cells move. A Vt swap keeps the
-# cell's layout and pins, so it stays in place with its wires.
-set changed_cells {}
-set vt_swaps 0
-dict for {name master} $cells_now {
-    set routed_master [expr {[dict exists $cells_routed $name] ? [dict get $cells_routed $name] : ""}]
-    if {$routed_master ne $master && [regsub {_[A-Z]+$} $routed_master ""] eq [regsub {_[A-Z]+$} $master ""]
-            && [[[ord::get_db] findMaster $routed_master] getWidth] == [[[ord::get_db] findMaster $master] getWidth]} {
-        incr vt_swaps
-        set routed_master $master
-    }
-    if {$routed_master ne $master} {
-        lappend changed_cells $name
-    } else {
-        set inst [$block findInst $name]
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-        }
-    }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $status $name] && [$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus [dict get $status $name]
-    }
-}
-check_placement -verbose
-lap "placement"
-
-# ROUTING AGAIN
-# Every net that the repair left alone keeps the guides of the flow's global route, the clock nets among
-# them, so that its new route follows the old one. A new global route gives guides to the changed nets,
-# and the unchanged nets' guides are then put back. Every wire is removed and the router routes the whole
-# block along the guides. Kept wires fail: a wire read back from the database that joins a scan flop's or
-# a clock gate's M2 strap away from the pin's access points stops the router with DRT-1231. Run E4 kept
-# the new global route for every net: the clock's and the unchanged nets' new routes lost 59.8 ps of setup
-# and 24.9 ps of fast hold. An incremental global route does not serve either: started before the repair
-# it stops the resizer with GRT-0703, and started after it, it gave no guides to 12,420 new nets (run E5).
-set rerouted {}
-dict for {name members} [net_signatures] {
-    if {![dict exists $nets_routed $name] || [dict get $nets_routed $name] ne $members} {
-        dict set rerouted $name 1
-    }
-}
-foreach name $changed_cells {
-    foreach iterm [[$block findInst $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set rerouted [$net getName] 1
-        }
-    }
-}
-set clock_nets 0
-foreach name [dict keys $rerouted] {
-    if {[dict exists $clock_net_names $name]} {
-        incr clock_nets
-    }
-}
-if {$clock_nets > 0} {
-    utl::warn FLW 960 "$clock_nets clock nets changed by the ECO"
-}
-utl::info FLW 961 "[llength $changed_cells] cells changed, $vt_swaps Vt swaps kept in place,\
-    [dict size $rerouted] nets changed"
-
-set kept_guides {}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $rerouted [$net getName]]} continue
-    set guides {}
-    foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-            [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-    }
-    dict set kept_guides [$net getName] $guides
-}
-
-set removed_wires 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr removed_wires
-}
-utl::info FLW 962 "$removed_wires wires removed for routing again"
-
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_5_4_eco.rpt
-
-dict for {name guides} $kept_guides {
-    set net [$block findNet $name]
-    $net clearGuides
-    foreach guide $guides {
-        lassign $guide layer via_layer x_min y_min x_max y_max congested jumper to_term
-        odb::Rect guide_box $x_min $y_min $x_max $y_max
-        set restored [odb::dbGuide_create $net $layer $via_layer guide_box $congested]
-        rename guide_box ""
-        $restored setIsJumper $jumper
-        $restored setIsConnectedToTerm $to_term
-    }
-}
-utl::info FLW 968 "Guides of [dict size $kept_guides] unchanged nets put back"
-
-set unguided {}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    if {[llength [$net getGuides]] == 0} {
-        lappend unguided [$net getName]
-    }
-}
-if {[llength $unguided] > 0} {
-    utl::error FLW 965 "[llength $unguided] nets have no global route guides, among them [lrange $unguided 0 9]"
-}
-lap "global route"
-
-# New cells' supply pins are connected before routing, or the router sees them open on the rails.
-global_connect
-
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
@@ -306,59 +146,244 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route {*}$route_args
-
-# Antennas are repaired as in the flow's routing step.
-set antenna_rounds 0
-if {[repair_antennas]} {
-    detailed_route {*}$route_args
+set global_route_args $::env(GLOBAL_ROUTE_ARGS)
+if {[env_var_equals ENABLE_RESISTANCE_AWARE 1]} {
+    lappend global_route_args -resistance_aware
 }
-while {[check_antennas] && [incr antenna_rounds] < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-    repair_antennas
-    detailed_route {*}$route_args
-}
-lap "detailed route"
+set rounds_run 0
+set round_summary {}
+set drc_markers 0
 
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco_routed.odb
-if {![design_is_routed]} {
-    set unrouted {}
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-            lappend unrouted "[$net getName] ([llength [$net getGuides]] guides)"
+for {set round 1} {1} {incr round} {
+    extract 5_4_eco_round$round
+    set label [expr {$round == 1 ? "routed" : "after round [expr {$round - 1}]"}]
+    set misses [record_figures $label]
+    lap "extraction $round"
+    if {$misses == 0 || $round > $::env(ECO_ROUNDS)} {
+        break
+    }
+    incr rounds_run
+
+    set cells_routed [inventory]
+    set nets_routed [net_signatures]
+    set status {}
+    foreach inst [$block getInsts] {
+        dict set status [$inst getName] [$inst getPlacementStatus]
+    }
+
+    # REPAIR
+    # Nets keep their extracted parasitics; nets made by the resizer get the placement estimate until
+    # they are routed and extracted again.
+    remove_fillers
+    est::set_parasitics_src placement
+
+    # The resizer finds slew misses on the extracted parasitics but places repeaters on its Steiner
+    # estimate, which reads some routed nets far short (net15513 of run F2: 50 fF extracted, 14 fF
+    # estimated). Repair runs again with the estimate's wire resistance and capacitance scaled up, so it
+    # buffers what is left.
+    set cells_step [inventory]
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
+    set rc_file $::env(PLATFORM_DIR)/setRC.tcl
+    if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+        set rc_file $::env(LAYER_PARASITICS_FILE)
+    }
+    set handle [open $rc_file]
+    set found [regexp {set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} [read $handle] -> resistance capacitance]
+    close $handle
+    if {!$found} {
+        error "No signal wire estimate in $rc_file"
+    }
+    foreach scale $::env(ECO_WIRE_RC_SCALES) {
+        set_wire_rc -signal -resistance [expr {$resistance * $scale}] -capacitance [expr {$capacitance * $scale}]
+        repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
+    }
+    source $rc_file
+    set cells_now [inventory]
+    record_cells "$round slew" $cells_step $cells_now
+    lap "slew repair $round"
+
+    set cells_step $cells_now
+    repair_timing_helper -setup -max_iterations $::env(ECO_SETUP_MAX_ITERATIONS)
+    set cells_now [inventory]
+    record_cells "$round setup" $cells_step $cells_now
+    lap "setup repair $round"
+
+    set cells_step $cells_now
+    set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_MARGIN)
+    repair_timing_helper -hold
+    set cells_now [inventory]
+    record_cells "$round hold" $cells_step $cells_now
+    lap "hold repair $round"
+    record_figures "round $round, repaired, estimated"
+
+    # PLACEMENT OF CHANGED CELLS
+    # Every cell that kept its footprint is locked, so only new and resized cells move. A Vt swap keeps
+    # the cell's layout and pins, so it stays in place with its wires.
+    set changed_cells {}
+    set vt_swaps 0
+    dict for {name master} $cells_now {
+        set routed_master [expr {[dict exists $cells_routed $name] ? [dict get $cells_routed $name] : ""}]
+        if {$routed_master ne $master && [regsub {_[A-Z]+$} $routed_master ""] eq [regsub {_[A-Z]+$} $master ""]
+                && [[[ord::get_db] findMaster $routed_master] getWidth] == [[[ord::get_db] findMaster $master] getWidth]} {
+            incr vt_swaps
+            set routed_master $master
+        }
+        if {$routed_master ne $master} {
+            lappend changed_cells $name
+        } else {
+            set inst [$block findInst $name]
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+            }
         }
     }
-    utl::error FLW 966 "[llength $unrouted] nets are unrouted, among them [lrange $unrouted 0 9]"
-}
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
-set drc_markers 0
-set handle [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
-while {[gets $handle line] >= 0} {
-    if {[string match "violation type:*" $line]} {
-        incr drc_markers
+    detailed_placement
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $status $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus [dict get $status $name]
+        }
     }
-}
-close $handle
-lap "fill and checks"
+    check_placement -verbose
+    lap "placement $round"
 
-# AFTER ROUTING
-extract 5_4_eco
-record_figures "rerouted"
-lap "extraction"
+    # ROUTING AGAIN
+    # Every net that the repair left alone keeps the guides of its last route, the clock nets among them,
+    # so that its new route follows the old one. A new global route gives guides to the changed nets, and
+    # the unchanged nets' guides are then put back. Every wire is removed and the router routes the whole
+    # block along the guides. Kept wires fail: in trial X1 (run F13's layout) the unchanged nets kept
+    # their wires, and the router's first pass had grown to 3.5 million markers at 90% when it was
+    # stopped; on run F2's layout a kept wire that joins a scan flop's or a clock gate's M2 strap away from
+    # the pin's access points stopped the router with DRT-1231. Run E4 took a new global route for every
+    # net: the clock's and the unchanged nets' new routes lost 59.8 ps of setup and 24.9 ps of fast hold.
+    # An incremental global route does not serve either: started after the repair it gave no guides to the
+    # nets that the repair made (run E5), and the installed router stops on incremental reroutes after
+    # resistance-aware routes (GRT-0183, runs F12 to F12c).
+    set rerouted {}
+    dict for {name members} [net_signatures] {
+        if {![dict exists $nets_routed $name] || [dict get $nets_routed $name] ne $members} {
+            dict set rerouted $name 1
+        }
+    }
+    foreach name $changed_cells {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set rerouted [$net getName] 1
+            }
+        }
+    }
+    set clock_nets 0
+    foreach name [dict keys $rerouted] {
+        if {[dict exists $clock_net_names $name]} {
+            incr clock_nets
+        }
+    }
+    if {$clock_nets > 0} {
+        utl::warn FLW 960 "$clock_nets clock nets changed by the ECO"
+    }
+
+    set kept_guides {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [dict exists $rerouted [$net getName]]} continue
+        set guides {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+        }
+        dict set kept_guides [$net getName] $guides
+    }
+
+    set removed_wires 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr removed_wires
+    }
+    utl::info FLW 961 "Round $round: [llength $changed_cells] cells changed, $vt_swaps Vt swaps kept in place,\
+        [dict size $rerouted] nets changed, $removed_wires wires removed for routing again"
+    lappend round_summary [format "round %d: %d cells changed, %d Vt swaps kept in place, %d nets changed (%d clock nets), %d wires removed for routing again" \
+        $round [llength $changed_cells] $vt_swaps [dict size $rerouted] $clock_nets $removed_wires]
+
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+        -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    global_route {*}$global_route_args -congestion_report_file $::env(REPORTS_DIR)/congestion_5_4_eco_$round.rpt
+
+    dict for {name guides} $kept_guides {
+        set net [$block findNet $name]
+        $net clearGuides
+        foreach guide $guides {
+            lassign $guide layer via_layer x_min y_min x_max y_max congested jumper to_term
+            odb::Rect guide_box $x_min $y_min $x_max $y_max
+            set restored [odb::dbGuide_create $net $layer $via_layer guide_box $congested]
+            rename guide_box ""
+            $restored setIsJumper $jumper
+            $restored setIsConnectedToTerm $to_term
+        }
+    }
+    set unguided {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[llength [$net getGuides]] == 0} {
+            lappend unguided [$net getName]
+        }
+    }
+    if {[llength $unguided] > 0} {
+        utl::error FLW 965 "[llength $unguided] nets have no global route guides, among them [lrange $unguided 0 9]"
+    }
+    lap "global route $round"
+
+    # New cells' supply pins are connected before routing, or the router sees them open on the rails.
+    global_connect
+    detailed_route {*}$route_args
+    set antenna_rounds 0
+    if {[repair_antennas]} {
+        detailed_route {*}$route_args
+    }
+    while {[check_antennas] && [incr antenna_rounds] < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+        repair_antennas
+        detailed_route {*}$route_args
+    }
+    lap "detailed route $round"
+
+    filler_placement $::env(FILL_CELLS)
+    check_placement
+    global_connect
+    if {![design_is_routed]} {
+        set unrouted {}
+        foreach net [$block getNets] {
+            if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                lappend unrouted "[$net getName] ([llength [$net getGuides]] guides)"
+            }
+        }
+        orfs_write_db $::env(RESULTS_DIR)/5_4_eco-failed.odb
+        utl::error FLW 966 "[llength $unrouted] nets are unrouted, among them [lrange $unrouted 0 9]"
+    }
+    check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+    set drc_markers 0
+    set handle [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+    while {[gets $handle line] >= 0} {
+        if {[string match "violation type:*" $line]} {
+            incr drc_markers
+        }
+    }
+    close $handle
+    lappend round_summary [format "round %d: detailed route ended with %d violations" $round $drc_markers]
+    orfs_write_db $::env(RESULTS_DIR)/5_4_eco_round$round.odb
+    lap "fill and checks $round"
+}
 
 # REPORT
 set peak [lindex [exec grep VmHWM /proc/[pid]/status] 1]
 set report $::env(REPORTS_DIR)/5_4_eco.rpt
 set handle [open $report w]
-puts $handle "Timing on extracted parasitics, except after repair where new nets are estimated\n"
+puts $handle "Timing on extracted parasitics, except after repair where the nets that the repair made are estimated\n"
 puts $handle [join $figures \n]
 puts $handle "\nCells\n"
 puts $handle [join $cell_changes \n]
-puts $handle "\nChanged cells [llength $changed_cells], rerouted nets [dict size $rerouted], clock nets among them $clock_nets"
-puts $handle "Vt swaps kept in place $vt_swaps, wires removed and routed again $removed_wires"
-puts $handle "Detailed route: $drc_markers violations at the end"
+puts $handle "\nRounds of repair run: $rounds_run of at most $::env(ECO_ROUNDS)"
+puts $handle [join $round_summary \n]
 puts $handle "\nTimes\n"
 puts $handle [join $laps \n]
 puts $handle [format "%-24s %6.1f min" total [expr {([clock seconds] - $started) / 60.0}]]
