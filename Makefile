@@ -165,27 +165,37 @@ route: $(RESULTS)/5_route.odb
 
 # ECO AFTER ROUTING
 # Slew, capacitance, setup and hold are repaired on extracted parasitics, the changed cells legalized and
-# the changed nets routed again, while every other net keeps its wires. The stage repeats this for up to
-# ECO_ROUNDS rounds and ends on an extraction. The detailed router's result depends on its thread count,
-# so the stage keeps 14 threads, as the flow's routing does. Setup repair works the total slack of the
-# worst 10% of the failing endpoints, as after global routing.
+# the block routed again along the unchanged nets' guides. Each round is a stage of its own, which reads
+# the previous round's layout, so that a further round starts from the last one. The final report takes
+# the layout of round ECO_ROUNDS. The detailed router's result depends on its thread count, so each round
+# keeps 14 threads, as the flow's routing does. Setup repair works the total slack of the worst 10% of
+# the failing endpoints, as after global routing.
 .PHONY: eco
+ECO_ROUNDS          := 1
 ECO_CORES           := 14
 ECO_TNS_END_PERCENT := 10
-$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_route.odb $(SECTIONS)/eco.mk $(call hashed,flow/eco.tcl) \
-                        $(call hashed,flow/flow.sdc) $(call hashed,constraints/func.sdc) $(call hashed,flow/shift_hold.sdc)
-	$(ORFS) NUM_CORES=$(ECO_CORES) TNS_END_PERCENT=$(ECO_TNS_END_PERCENT) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
-	    RUN_LOG_NAME_STEM=5_4_eco run
+ECO_INPUTS = $(SECTIONS)/eco.mk $(call hashed,flow/eco.tcl) $(call hashed,flow/flow.sdc) \
+             $(call hashed,constraints/func.sdc) $(call hashed,flow/shift_hold.sdc)
 
-eco: $(RESULTS)/5_4_eco.odb
+define eco_round
+$(RESULTS)/5_4_eco_$(1).odb: $(2) $(ECO_INPUTS)
+	$(ORFS) NUM_CORES=$(ECO_CORES) TNS_END_PERCENT=$(ECO_TNS_END_PERCENT) ECO_ROUND=$(1) \
+	    RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(1) run
+endef
+$(eval $(call eco_round,1,$(RESULTS)/5_route.odb))
+$(eval $(call eco_round,2,$(RESULTS)/5_4_eco_1.odb))
+$(eval $(call eco_round,3,$(RESULTS)/5_4_eco_2.odb))
+
+ECO_RESULT := $(RESULTS)/5_4_eco_$(ECO_ROUNDS)
+eco: $(ECO_RESULT).odb
 
 # FINAL
 # The final report takes the ECO's layout in place of the flow's density fill, which the project does not
 # use, writes the database, DEF, netlist and SPEF; the GDS is streamed from the DEF.
-$(RESULTS)/6_final.odb: $(RESULTS)/5_4_eco.odb $(SECTIONS)/final.mk $(call hashed,flow/final.tcl)
-	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/6_1_fill.odb
-	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/6_1_fill.sdc
-	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/6_final.sdc
+$(RESULTS)/6_final.odb: $(ECO_RESULT).odb $(SECTIONS)/final.mk $(call hashed,flow/final.tcl)
+	cp $(ECO_RESULT).odb $(RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULT).sdc $(RESULTS)/6_1_fill.sdc
+	cp $(ECO_RESULT).sdc $(RESULTS)/6_final.sdc
 	$(ORFS) NUM_CORES=$(CTS_CORES) do-6_report
 
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb

@@ -138,7 +138,6 @@ export ECO_SLEW_MARGIN           = 20
 export ECO_HOLD_MARGIN           = 5
 export ECO_WIRE_RC_SCALES        = 2 3
 export ECO_SETUP_MAX_ITERATIONS  = 500
-export ECO_ROUNDS                = 2
 
 # Shift mode's register-port hold is added to the functional constraints for the repair. With both
 # corners loaded, the register clock takes the slow corner's latency up to its divider at the fast corner

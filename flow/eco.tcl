@@ -1,5 +1,12 @@
+# One round of repair after routing: ECO_ROUND names the round, and the round reads the routed layout
+# (the previous round's, or the flow's for the first) and writes 5_4_eco_ROUND.odb.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+set round $::env(ECO_ROUND)
+if {$round == 1} {
+    load_design 5_3_fillcell.odb 5_1_grt.sdc
+} else {
+    load_design 5_4_eco_[expr {$round - 1}].odb 5_4_eco_[expr {$round - 1}].sdc
+}
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -22,11 +29,15 @@ proc lap {step} {
     set lap_start $now
 }
 
-# Port delays follow the clock arrivals, so the SDC is read again on each new set of parasitics.
+# Port delays follow the clock arrivals, so the SDC is read again on each new set of parasitics. The
+# placement estimate goes first and the extraction over it, so that the nets that the repair makes get
+# the estimate: setting the estimate's source alone stops the resizer with EST-0104 on a layout whose
+# nets an earlier repair had made (run F14, second round in one session).
 proc extract {stem} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     set spef $::env(OBJECTS_DIR)/$stem.spef
     write_spef $spef
+    estimate_parasitics -placement
     foreach corner $::env(CORNERS) {
         read_spef -corner $corner $spef
     }
@@ -129,15 +140,15 @@ proc net_signatures {} {
     return $signatures
 }
 
-# ROUNDS
-# Each round extracts the layout, repairs slew, capacitance, setup and hold on the extracted parasitics,
+# ROUND
+# A round extracts the layout, repairs slew, capacitance, setup and hold on the extracted parasitics,
 # places the changed cells and routes the block again, every unchanged net along its old guides. Nets
 # that the repair made are only estimated until the next round extracts them (trial E7: a buffer that
 # the repair placed on its Steiner estimate drove 66.3 fF once routed, and its far loads saw 747 ps of
-# slew), which is why the stage runs more than one round. The stage ends on a round's extraction, once
-# nothing is left to repair or after ECO_ROUNDS rounds of repair.
+# slew), which is why there is more than one round. A round that finds nothing to repair writes the
+# layout as it found it.
 define_process_corner -ext_model_index 0 X
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_${round}_drc.rpt -verbose 1]
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args OR_K -or_k 1
@@ -150,19 +161,15 @@ set global_route_args $::env(GLOBAL_ROUTE_ARGS)
 if {[env_var_equals ENABLE_RESISTANCE_AWARE 1]} {
     lappend global_route_args -resistance_aware
 }
-set rounds_run 0
 set round_summary {}
 set drc_markers 0
+set repaired 0
 
-for {set round 1} {1} {incr round} {
-    extract 5_4_eco_round$round
-    set label [expr {$round == 1 ? "routed" : "after round [expr {$round - 1}]"}]
-    set misses [record_figures $label]
-    lap "extraction $round"
-    if {$misses == 0 || $round > $::env(ECO_ROUNDS)} {
-        break
-    }
-    incr rounds_run
+extract 5_4_eco_$round
+set misses [record_figures [expr {$round == 1 ? "routed" : "after round [expr {$round - 1}]"}]]
+lap "extraction"
+if {$misses > 0} {
+    set repaired 1
 
     set cells_routed [inventory]
     set nets_routed [net_signatures]
@@ -175,7 +182,6 @@ for {set round 1} {1} {incr round} {
     # Nets keep their extracted parasitics; nets made by the resizer get the placement estimate until
     # they are routed and extracted again.
     remove_fillers
-    est::set_parasitics_src placement
 
     # The resizer finds slew misses on the extracted parasitics but places repeaters on its Steiner
     # estimate, which reads some routed nets far short (net15513 of run F2: 50 fF extracted, 14 fF
@@ -199,21 +205,21 @@ for {set round 1} {1} {incr round} {
     }
     source $rc_file
     set cells_now [inventory]
-    record_cells "$round slew" $cells_step $cells_now
-    lap "slew repair $round"
+    record_cells "slew" $cells_step $cells_now
+    lap "slew repair"
 
     set cells_step $cells_now
     repair_timing_helper -setup -max_iterations $::env(ECO_SETUP_MAX_ITERATIONS)
     set cells_now [inventory]
-    record_cells "$round setup" $cells_step $cells_now
-    lap "setup repair $round"
+    record_cells "setup" $cells_step $cells_now
+    lap "setup repair"
 
     set cells_step $cells_now
     set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_MARGIN)
     repair_timing_helper -hold
     set cells_now [inventory]
-    record_cells "$round hold" $cells_step $cells_now
-    lap "hold repair $round"
+    record_cells "hold" $cells_step $cells_now
+    lap "hold repair"
     record_figures "round $round, repaired, estimated"
 
     # PLACEMENT OF CHANGED CELLS
@@ -245,7 +251,7 @@ for {set round 1} {1} {incr round} {
         }
     }
     check_placement -verbose
-    lap "placement $round"
+    lap "placement"
 
     # ROUTING AGAIN
     # Every net that the repair left alone keeps the guides of its last route, the clock nets among them,
@@ -332,7 +338,7 @@ for {set round 1} {1} {incr round} {
     if {[llength $unguided] > 0} {
         utl::error FLW 965 "[llength $unguided] nets have no global route guides, among them [lrange $unguided 0 9]"
     }
-    lap "global route $round"
+    lap "global route"
 
     # New cells' supply pins are connected before routing, or the router sees them open on the rails.
     global_connect
@@ -345,7 +351,7 @@ for {set round 1} {1} {incr round} {
         repair_antennas
         detailed_route {*}$route_args
     }
-    lap "detailed route $round"
+    lap "detailed route"
 
     filler_placement $::env(FILL_CELLS)
     check_placement
@@ -357,12 +363,12 @@ for {set round 1} {1} {incr round} {
                 lappend unrouted "[$net getName] ([llength [$net getGuides]] guides)"
             }
         }
-        orfs_write_db $::env(RESULTS_DIR)/5_4_eco-failed.odb
+        orfs_write_db $::env(RESULTS_DIR)/5_4_eco_$round-failed.odb
         utl::error FLW 966 "[llength $unrouted] nets are unrouted, among them [lrange $unrouted 0 9]"
     }
-    check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+    check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_${round}_antennas.log
     set drc_markers 0
-    set handle [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+    set handle [open $::env(REPORTS_DIR)/5_4_eco_${round}_drc.rpt]
     while {[gets $handle line] >= 0} {
         if {[string match "violation type:*" $line]} {
             incr drc_markers
@@ -370,20 +376,24 @@ for {set round 1} {1} {incr round} {
     }
     close $handle
     lappend round_summary [format "round %d: detailed route ended with %d violations" $round $drc_markers]
-    orfs_write_db $::env(RESULTS_DIR)/5_4_eco_round$round.odb
-    lap "fill and checks $round"
+    lap "fill and checks"
 }
 
 # REPORT
 set peak [lindex [exec grep VmHWM /proc/[pid]/status] 1]
-set report $::env(REPORTS_DIR)/5_4_eco.rpt
+set report $::env(REPORTS_DIR)/5_4_eco_$round.rpt
 set handle [open $report w]
-puts $handle "Timing on extracted parasitics, except after repair where the nets that the repair made are estimated\n"
+puts $handle "Round $round of the repair after routing. Timing on extracted parasitics, except after repair where the nets"
+puts $handle "that the repair made are estimated; the layout that the round writes is extracted by the next round or the final report.\n"
 puts $handle [join $figures \n]
-puts $handle "\nCells\n"
-puts $handle [join $cell_changes \n]
-puts $handle "\nRounds of repair run: $rounds_run of at most $::env(ECO_ROUNDS)"
-puts $handle [join $round_summary \n]
+if {$repaired} {
+    puts $handle "\nCells\n"
+    puts $handle [join $cell_changes \n]
+    puts $handle ""
+    puts $handle [join $round_summary \n]
+} else {
+    puts $handle "\nNothing to repair: the layout is written as it was read."
+}
 puts $handle "\nTimes\n"
 puts $handle [join $laps \n]
 puts $handle [format "%-24s %6.1f min" total [expr {([clock seconds] - $started) / 60.0}]]
@@ -391,5 +401,5 @@ puts $handle [format "Peak memory %.1f GB" [expr {$peak / 1048576.0}]]
 close $handle
 utl::info FLW 963 "ECO report in $report"
 
-orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco_$round.sdc
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_$round.odb
