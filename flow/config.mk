@@ -141,9 +141,9 @@ export ECO_SETUP_MAX_ITERATIONS  = 500
 
 # Shift mode's register-port hold is added to the functional constraints for the repair. With both
 # corners loaded, the register clock takes the slow corner's latency up to its divider at the fast corner
-# too, so against the core clock's mean these inputs read up to about 70 ps worse than a session of the
-# fast corner alone shows, and the repair gives them more delay than shift mode needs; their setup
-# budget is most of the register clock's 1,666 ps period.
+# too, so against the core clock's mean these inputs read worse than a session of the fast corner alone
+# shows (on run F13's layout -89.0 ps against -15.3 ps), and the repair gives them more delay than shift
+# mode needs; their setup budget is most of the register clock's 1,666 ps period.
 export ECO_EXTRA_SDC             = $(PROJECT_ROOT)/flow/shift_hold.sdc
 
 # FINAL

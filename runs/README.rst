@@ -357,6 +357,33 @@ Each row is one flow run of ``estuary_hc`` at the slow corner (SS, 0.63 V, 100 C
      - 0
      - 0 router violations, 0 DRC markers
      - 26,907 (15,296 of cells, 11,611 of SRAM outlines)
+   * - X1
+     - 22dfcb1 (F13's layout; the stage in a form that kept the unchanged nets' wires)
+     - repair after routing on F13's layout, stopped in the detailed route's first pass
+     - +0.5 (estimate after repair)
+     - 0.0 (estimate)
+     - +5.0 (estimate)
+     - not reached
+     - 3,513,768 markers at 90% of the first pass
+     - not read
+   * - F14a
+     - bac7c67
+     - repair after routing on F13's layout, round 1, stopped at the start of round 2 by EST-0104
+     - -74.8 (after round 1)
+     - -1,606
+     - -1.0
+     - 0
+     - 0 router violations
+     - not read
+   * - F14
+     - 3e1b407
+     - sign-off
+     - -74.8
+     - -1,606
+     - -1.0 (func), -1.0 (shift)
+     - 0
+     - 0 router violations, 0 DRC markers
+     - 27,207 (15,596 of cells, 11,611 of SRAM outlines)
 
 Up to P4, hold is read before the clock tree and without hold repair, so it only shows that hold repair will be needed. From P5 on, it is read after hold repair, with the fast corner alone loaded.
 
@@ -364,7 +391,7 @@ P7 stopped in hold repair after the tree (RSZ-0060, the resizer's buffer limit, 
 
 F1's timing is the global-route report after its repair, with both corners loaded (setup slow, hold fast). F2's is the sign-off command's, one corner at a time on its own extraction of the final layout: setup at the slow corner, hold at the fast one; its area is the sign-off command's cell area (``cell_area_um2``) plus the SRAMs' LEF outlines. F2 is the second full pass from a clean checkout (run record "Second full run"), and the first to reach the sign-off step; F3 was a clean checkout of 1db22a3 beside it, which moved the ring stations to their pins and overflowed global routing at the east edge (same record).
 
-``runs/signoff.csv`` holds the sign-off figures that later runs are compared with; it is written by ``signoff run signoff/estuary_hc.toml --record`` and was last written by F13's sign-off (run record "Resistance-aware global routing").
+``runs/signoff.csv`` holds the sign-off figures that later runs are compared with; it is written by ``signoff run signoff/estuary_hc.toml --record`` and was last written by F14's sign-off (run record "Repair after routing in the chain").
 
 C2 to C5 are clock-tree trials of the layer fix, the balance on global routes and three tree forms, E3 is the third placement of the east ring station, and F4 is a clean checkout with all of them, stopped in the repair after global routing; all are in the run record "Closure after the second full run", which also gives the rtl check on the new synthesis and the first try of a repair after routing on F2's layout.
 
@@ -376,7 +403,9 @@ F11 is a clean checkout through ``make signoff`` and ``make handoff``, read as F
 
 N4 is a trial on F11's tree database, C7 two runs of F13's global-route stage (rows only in the record), and F13 a clean checkout through ``make signoff`` and ``make handoff``, read as F2. F13 was started at 20d949a and restarted from global placement at 9b6065e in the same checkout, whose synthesis and floorplan inputs had not changed; its first global-route stage (F13a) stopped in the hook's repair, and the stage alone was run again at 22dfcb1. Both are in the run record "Resistance-aware global routing".
 
-Records: `Trial synthesis and PEND_DEPTH <trial_synthesis.rst>`_, `Placement timing <placement_timing.rst>`_, `Clock tree <clock_tree.rst>`_, `Routing <routing.rst>`_, `First full run <first_full_run.rst>`_, `Second full run <second_full_run.rst>`_, `Closure after the second full run <closure.rst>`_, `Registered pick <registered_pick.rst>`_, `Repair after routing <repair_after_routing.rst>`_, `Resistance-aware global routing <layer_resistance.rst>`_.
+X1 is a trial of the repair after routing on F13's layout, and F14a and F14 copies of F13's build with a fresh checkout, through ``make signoff SIGNOFF_RECORD=1`` from the repair after routing on (F14 also ``make handoff``); all are in the run record "Repair after routing in the chain". X1 is read on the stage's estimate after its repair, F14a on the stage's own extraction, and F14 as F2.
+
+Records: `Trial synthesis and PEND_DEPTH <trial_synthesis.rst>`_, `Placement timing <placement_timing.rst>`_, `Clock tree <clock_tree.rst>`_, `Routing <routing.rst>`_, `First full run <first_full_run.rst>`_, `Second full run <second_full_run.rst>`_, `Closure after the second full run <closure.rst>`_, `Registered pick <registered_pick.rst>`_, `Repair after routing <repair_after_routing.rst>`_, `Resistance-aware global routing <layer_resistance.rst>`_, `Repair after routing in the chain <repair_rounds.rst>`_.
 
 RTL freeze
 ----------

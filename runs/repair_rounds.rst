@@ -1,0 +1,203 @@
+Repair after routing in the chain
+=================================
+
+Run F13's final layout met every clock target and was DRC clean, and missed setup by 83.8 ps, hold by 14.8 ps in func mode and 16.4 ps in shift mode, with 1,306 pins over the slew limit. Its repair ran on the hook's second global route, and the flow's last global route then routed every net again with nothing after it. These notes cover the repair after routing as a stage of the chain: trial X1, which kept the unchanged nets' wires, run F14a, which ran two rounds in one session and stopped in the second, and run F14, which takes F13's routed layout through the first round to sign-off.
+
+Shift mode's register-port hold
+-------------------------------
+
+The test-mode constraints time every port against the mean arrival of the one scan clock over all flops. The register block's flops sit behind the divider gate and are clocked later than that mean, so their inputs have less hold margin in shift mode than in func mode, where they are timed against the register clock's own mean. F13's shift-mode miss at the fast corner was ``csr_rready`` into ``u_csr.csr_rvalid``: reference flop at 200.9 ps, capture at 227.2 ps, slack -16.4 ps. No repair in the flow saw it, since the flow times the functional constraints only.
+
+``flow/shift_hold.sdc`` adds the core clock's mean as a second hold reference (``-min -add_delay``) for the register inputs, and the repair after routing reads it after the functional constraints. A session of the fast corner alone on F13's final database and SPEF (one thread) read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - constraints
+     - worst hold, fast (ps)
+     - failing endpoints
+     - ``csr_rready`` into ``csr_rvalid`` (ps)
+   * - flow SDC
+     - -14.8
+     - 17
+     - +6.0 (against the register clock's mean)
+   * - flow SDC and ``shift_hold.sdc``
+     - -15.3
+     - 32
+     - -15.3 (reference 202.1 ps, capture 227.2 ps)
+
+So the added reference reproduces the sign-off command's shift-mode figure within 1.1 ps. With both corners loaded, as the repair runs, the same inputs read down to -89.0 ps, since the divided register clock then takes the slow corner's latency up to its divider at the fast corner too. The repair therefore gives these inputs more delay than shift mode needs; their setup budget is most of the register clock's 1,666 ps period.
+
+Trial X1: keeping the unchanged nets' wires
+-------------------------------------------
+
+X1 ran the stage's first form on a copy of F13's routed database (``5_3_fillcell.odb``) on 14 threads: one round of repair, then only the changed nets and the unchanged nets joined on a pin strap (the first form's cure for DRT-1231) lost their wires, a new global route gave guides to those nets, and every other net kept its wires and guides.
+
+- The repair on F13's extraction inserted 1,049 slew buffers in three passes (the estimate's wire resistance and capacitance at one, two and three times), resized 156 cells for setup (133 of them Vt swaps) and inserted 443 hold buffers, and met every check on its estimate: setup +0.5 ps, hold +5.0 ps, no slew or capacitance pin over.
+- 1,546 cells changed and 2,917 nets; 23,256 unchanged nets were joined on a pin strap, so 24,673 wires were removed.
+- The global route of those nets had no overflow (567,002 um).
+- The detailed router's first pass counted 1,558,125 markers at 30%, and 3,513,768 at 90%, after 16 minutes and at 31 GB. It was stopped there.
+
+So the stage removes every wire and routes the block again along the unchanged nets' guides (commit bac7c67), as trial E7 did.
+
+Run F14a: two rounds in one session
+-----------------------------------
+
+F14a is a copy of F13's build (``cp -a``, so every stage up to ``5_route.odb`` stands as F13 left it) with a fresh checkout of bac7c67, through ``make signoff SIGNOFF_RECORD=1 SIGNOFF_CORES=14``. Make started at the new stage. Round 1 repaired as X1 did, since the repair is the same, and routed the whole block:
+
+- Global route: no overflow, 1,613,989 um, M3 the busiest layer at 43.2%.
+- Detailed route: 0 violations after 61 iterations (the last numbered 60), 55.7 minutes on 14 threads, 28,561 MB at peak. From iteration 27 on no more than 22 violations were left, and the last of them cleared in iteration 60.
+- Antennas: none.
+
+The second round's extraction read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - F13's layout, the stage's own extraction
+     - before the stage
+     - after round 1
+   * - setup, slow
+     - -83.8 ps, 494 endpoints, TNS -10,387 ps
+     - -74.8 ps, 128 endpoints, TNS -1,606 ps
+   * - hold, fast (with both corners loaded)
+     - -89.0 ps, 71 endpoints
+     - -1.0 ps, 1 endpoint
+   * - hold, slow
+     - -3.4 ps, 2 endpoints
+     - +5.1 ps
+   * - slew, slow
+     - 1,306 pins, worst 801.9 ps
+     - 168 pins, worst 828.6 ps
+   * - capacitance
+     - 1 pin
+     - none
+
+Round 2 then stopped at once in the resizer with ``[ERROR EST-0104] inconsistent parasitics state``, which names no net. Round 1 had set the estimate's source to placement, and round 2's extraction was read over nets that round 1's repair had made. The same error stopped F13a, where the estimate's source was switched without a placement estimate under it. Each extraction now goes over a placement estimate of every net, as in the global-route hook, and each round is a make stage of its own (``5_4_eco_1.odb``, ``5_4_eco_2.odb``, ...) that reads the round before it, so a further round restarts from the last layout (commit 3e1b407). The final report takes round ``ECO_ROUNDS``, one for now.
+
+Where the slew misses after round 1 lie
+---------------------------------------
+
+A session of the slow corner alone on F14a's round-1 layout and its extraction (the second round's SPEF) read the same worst setup (-74.8 ps, 128 endpoints) and 168 slew pins on 13 nets. The worst setup path runs from bank 7's ``response_data[17]`` to port 7's ``rsp_data[17]``. ``wire32220``, a ``BUFx16f`` that round 1's repair inserted, drives eight loads on 59.7 fF of net, and the ``OA22x2`` at its far end takes 338.1 ps.
+
+The wiring of those nets, read from the database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net (driver)
+     - worst slew (ps)
+     - pins
+     - pins' extent (um)
+     - routed wire (um)
+   * - ``net32216`` (``wire32218``, BUFx16f)
+     - 828.6
+     - 9
+     - 120 x 1
+     - 440: M2 42, M3 102, M4 125, M5 98, M6 24, M7 50
+   * - ``net32218`` (``wire32220``, BUFx16f)
+     - 680.2
+     - 9
+     - 116 x 2
+     - 286
+   * - ``net32199`` (``wire32201``, BUFx12f)
+     - 658.4
+     - 9
+     - 89 x 1
+     - 251
+   * - ``net32113`` (``wire32115``, BUFx16f)
+     - 602.2
+     - 8
+     - 102 x 6
+     - 328
+   * - ``net17551`` (``place17553``, BUFx3)
+     - 571.5
+     - 10
+     - 70 x 17
+     - 241
+
+Nine of the 13 nets are driven by buffers that round 1 made, and the other four by buffers that F13's placement had. Their pins lie in one row, yet the routed wire is two to almost four times the pins' extent, and it climbs through every layer from M2 to M7. The global route's guides of ``net32216`` already take 155 um of M4, 186 um of M3 and 143 um of M2, so the detour comes from the global route around the crowded band between the two rows of banks, not from the detailed router. The repair's estimate at three times the Steiner wire still reads such a net well short, so each round leaves some nets like these. Buffers spaced by a maximum wire length, or less crowding in that band, would act on the cause, and neither has been tried.
+
+Run F14
+-------
+
+F14 is F14a's checkout moved to 3e1b407, with ``make signoff SIGNOFF_RECORD=1 SIGNOFF_CORES=14`` and then ``make handoff``. Make started at round 1 of the repair after routing, whose script had changed. Round 1's repair gave the same figures and cell counts as in F14a.
+
+The round took 85.2 minutes on 14 threads, 28.3 GB at peak: extraction 2.8, repair 2.1, global route 18.3 and detailed route 61.6 minutes. It changed 1,546 cells and 2,917 nets, none of them a clock net; 127 of the changed cells only changed Vt and kept their place:
+
+.. list-table::
+   :header-rows: 1
+
+   * - repair
+     - cells added
+     - resized
+     - removed
+   * - slew and capacitance, wire estimate at one, two and three times
+     - 1,049 buffers (367 BUFx12f, 277 BUFx16f, 146 BUFx4f, 131 BUFx10, 53 BUFx24, 46 BUFx12, 24 BUFx6f, 5 BUFx3)
+     - 23
+     - 0
+   * - setup
+     - 8 buffers
+     - 150
+     - 1
+   * - hold, to 5 ps
+     - 443 BUFx2
+     - 0
+     - 0
+
+The detailed route ended with 0 violations. The final report took the round's layout (4.7 minutes), and the sign-off command then gave SIGNOFF OPEN: 25 checks pass, and slack and electrical fail on their pending rows. The own checks pass too: clock report, cell shares, both simulations and the floorplan check. The sign-off figures equal the round's own extraction in F14a to the 0.1 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off command
+     - F13
+     - F14
+   * - setup, slow
+     - -83.8 ps, 493 endpoints, TNS -10.38 ns
+     - -74.8 ps, 128 endpoints, TNS -1.61 ns
+   * - hold, fast, func
+     - -14.8 ps, 17 endpoints
+     - -1.0 ps, 1 endpoint (bank 5's ``claim_word[0]`` into ``a_data[0]``)
+   * - hold, fast, shift
+     - -16.4 ps, 39 endpoints
+     - -1.0 ps, 5 endpoints, -3.2 ps in all
+   * - slew pins over 320 ps, slow / typical / fast
+     - 1,306 / 898 / 868
+     - 168 / 152 / 143 (worst 828.6 ps)
+   * - capacitance pins over
+     - 1
+     - 0
+   * - clock insertion and skew, ``core_clk`` (clock report, slow)
+     - 344.9 ps, 57.1 ps
+     - 345.4 ps, 47.7 ps
+   * - ``csr_clk`` insertion
+     - 313.4 ps
+     - 324.4 ps
+   * - port register skew, clock slew at the typical corner
+     - 20.7 ps, 58.9 ps
+     - 17.3 ps, 58.7 ps
+   * - DRC
+     - 0 markers
+     - 0 markers
+   * - hold buffers, SLVT share
+     - 4.93%, 7.99%
+     - 5.04% (10,659 cells), 8.00%
+   * - cell area, utilisation
+     - 15,295.7 um2
+     - 15,596.1 um2, 53.6%
+   * - wire
+     - 1,359,810 um
+     - 1,332,646 um
+   * - IR drop, VDD / VSS
+     - 1.58% / 1.45%
+     - 1.60% / 1.45%
+   * - power, typical corner
+     - 187.0 mW
+     - 187.7 mW
+
+Every clock net kept its guides, yet the tree moved once the block was routed again: the latest ``core_clk`` pin is 0.5 ps later, and ``csr_clk``'s pins are 11.0 ps later. Both stay within their limits.
+
+The hand-off views were built from F14 (``make handoff``). ``make handoff-test`` passes at all three corners, with the clock-to-output within 0.53 ps of the block (``ring_out_data[167]``), and ``make test-handoff-check`` passes. Pin order: 545 of 545 ring pairs level, 1,152 of 1,152 memory pins in their columns. Ring link between two slices: setup slack 350.6 / 475.1 / 546.9 ps at the slow, typical and fast corners, and a hold margin of 95.2 ps at the fast corner from the block's earliest clock-to-output (F13: 102.7 ps).
+
+What the round leaves is mostly on nets that the round itself made (previous section). Run ``ECO_ROUNDS = 2`` next: it restarts from ``5_4_eco_1.odb`` and sees those nets on extracted parasitics. Whether a second round converges, or makes new long nets of its own, has not been run.
