@@ -3,10 +3,13 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set round $::env(ECO_ROUND)
 if {$round == 1} {
-    load_design 5_3_fillcell.odb 5_1_grt.sdc
+    set layout_in 5_3_fillcell.odb
+    set sdc_in 5_1_grt.sdc
 } else {
-    load_design 5_4_eco_[expr {$round - 1}].odb 5_4_eco_[expr {$round - 1}].sdc
+    set layout_in 5_4_eco_[expr {$round - 1}].odb
+    set sdc_in 5_4_eco_[expr {$round - 1}].sdc
 }
+load_design $layout_in $sdc_in
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -401,5 +404,8 @@ puts $handle [format "Peak memory %.1f GB" [expr {$peak / 1048576.0}]]
 close $handle
 utl::info FLW 963 "ECO report in $report"
 
-orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco_$round.sdc
+# The round changes no constraint, so it passes on the SDC that it read. Written from this session, the
+# SDC carried the repair's shift-mode hold reference on the register inputs, and the next round, which
+# loads it and then reads the constraints again, stopped with a segmentation fault in the timer (run F15).
+file copy -force $::env(RESULTS_DIR)/$sdc_in $::env(RESULTS_DIR)/5_4_eco_$round.sdc
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_$round.odb
