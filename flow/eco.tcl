@@ -13,6 +13,11 @@ load_design $layout_in $sdc_in
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Fillers come out before the first parasitics estimate. A round connects its fillers to the rails, and
+# removing them after the estimate left nets marked stale, so the next round's repair stopped on
+# EST-0104 (runs F14a and F15, round 2). Fillers carry no signal wire, so the extraction is the same.
+remove_fillers
+
 set block [ord::get_db_block]
 set clock_net_names {}
 foreach net [sta::find_all_clk_nets] {
@@ -184,7 +189,6 @@ if {$misses > 0} {
     # REPAIR
     # Nets keep their extracted parasitics; nets made by the resizer get the placement estimate until
     # they are routed and extracted again.
-    remove_fillers
 
     # The resizer finds slew misses on the extracted parasitics but places repeaters on its Steiner
     # estimate, which reads some routed nets far short (net15513 of run F2: 50 fF extracted, 14 fF
@@ -380,6 +384,10 @@ if {$misses > 0} {
     close $handle
     lappend round_summary [format "round %d: detailed route ended with %d violations" $round $drc_markers]
     lap "fill and checks"
+} else {
+    filler_placement $::env(FILL_CELLS)
+    check_placement
+    global_connect
 }
 
 # REPORT
