@@ -197,7 +197,7 @@ No chain ends on a synchronizer's first stage. The project's shift simulation pa
 Power and IR drop
 -----------------
 
-F14's sign-off took 187.7 mW on the bench's workload test at the typical corner. Its static drop was 1.60% on ``VDD`` (11.2 mV) and 1.45% on ``VSS`` (10.1 mV), against the limit of 3%. That analysis fed each net over its 15 M9 pin shapes, and the drop with the chip's own feed points has not been analysed. The flow's own drop analysis in F14's final report read 63.2 mV (10.03%) on ``VDD`` and 57.7 mV (9.15%) on ``VSS`` at the slow corner, with a different corner, power and feed. The difference between the two analyses has not been traced, and the sign-off figure is the one that stands.
+F14's sign-off took 187.7 mW on the bench's workload test at the typical corner. Its static drop was 1.60% on ``VDD`` (11.2 mV) and 1.45% on ``VSS`` (10.1 mV), against the limit of 3%. That analysis fed each net over its 15 M9 pin shapes, and the drop with the chip's own feed points has not been analysed. The flow's own drop analysis in F14's final report read 63.2 mV (10.03%) on ``VDD`` and 57.7 mV (9.15%) on ``VSS``. It uses the same grid, straps and solver, but takes its currents from the slow corner at 0.63 V with the timer's default switching activity (242 mW), which puts a hot spot in logic along the south edge that only leaks on the workload. The sign-off figure is the one that stands (run record "Repair after routing in the chain", IR drop).
 
 The block is fed over its M9 pins, 15 straps of 1.6 um for each net across the full height. M8 carries horizontal supply straps under them, and neither layer carries signals.
 

@@ -201,3 +201,38 @@ Every clock net kept its guides, yet the tree moved once the block was routed ag
 The hand-off views were built from F14 (``make handoff``). ``make handoff-test`` passes at all three corners, with the clock-to-output within 0.53 ps of the block (``ring_out_data[167]``), and ``make test-handoff-check`` passes. Pin order: 545 of 545 ring pairs level, 1,152 of 1,152 memory pins in their columns. Ring link between two slices: setup slack 350.6 / 475.1 / 546.9 ps at the slow, typical and fast corners, and a hold margin of 95.2 ps at the fast corner from the block's earliest clock-to-output (F13: 102.7 ps).
 
 What the round leaves is mostly on nets that the round itself made (previous section). Run ``ECO_ROUNDS = 2`` next: it restarts from ``5_4_eco_1.odb`` and sees those nets on extracted parasitics. Whether a second round converges, or makes new long nets of its own, has not been run.
+
+IR drop in the final report
+---------------------------
+
+F14's final report reads 63.2 mV of drop on ``VDD`` (10.03%) and 57.7 mV on ``VSS`` (9.15%), where the sign-off command reads 11.2 mV (1.60%) and 10.1 mV (1.45%) on the same layout. The sign-off figure stands. Both run OpenROAD's grid solver on the grid of ``6_final.odb``, both feed each net over its 15 M9 pin straps, and both take the platform's resistances for M1 to M7 and the vias. They differ in the currents. We read the final report's script and log and the sign-off command's power and drop output, and ran the final report's ``VDD`` analysis once more in a session of its own, which gave 242 mW and 10.03% again and printed the power by group and the layers' resistances:
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - final report
+     - sign-off command
+   * - corner, supply
+     - slow, 0.63 V
+     - typical, 0.70 V
+   * - switching activity
+     - the timer's default, propagated (no activity is read)
+     - the bench's workload test, every pin annotated
+   * - total power, current
+     - 242 mW, 0.384 A
+     - 187.7 mW, 0.268 A
+   * - combinational, sequential, clock
+     - 119, 39.0, 27.1 mW
+     - 30.1, 20.8, 27.9 mW
+   * - SRAMs
+     - 57.6 mW (Liberty alone, 3.4 mW each)
+     - 108.9 mW (the workload plus 3 mW each)
+   * - M8, M9 sheet resistance
+     - 0.336, 0.356 ohm a square
+     - 0.401 ohm a square
+   * - worst ``VDD`` drop
+     - 63.2 mV at ``_131107_`` (253.1, 19.2 um)
+     - 11.2 mV at ``clock_region_7`` (151.2, 122.3 um)
+
+The default activity puts four times the workload's power into combinational cells, and the worst drops gather in XOR-rich logic along the south edge: every supply pin over 5% lies below y = 28.4 um. On the workload those cells only leak (``_131107_`` draws about 1 nW), and sign-off reads 2.9 mV where the final report reads 63.2 mV. At sign-off's worst point the final report reads 14.6 mV against 11.2 mV, 1.3 times as much, while its total current is 1.4 times sign-off's. So the final report's figure is a vectorless estimate at the slow corner and not a second reading of the workload. The lower M8 and M9 resistance works the other way and is small. ``flow/final.tcl`` called its M8 and M9 values ohms per square; they are per unit length, and its comment now says so. ``VSS`` was not analysed again, and the default-activity power of the cells at the hot spot was not printed.
