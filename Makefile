@@ -171,7 +171,7 @@ route: $(RESULTS)/5_route.odb
 # keeps 14 threads, as the flow's routing does. Setup repair works the total slack of the worst 10% of
 # the failing endpoints, as after global routing.
 .PHONY: eco
-ECO_ROUNDS          := 2
+ECO_ROUNDS          := 1
 ECO_CORES           := 14
 ECO_TNS_END_PERCENT := 10
 ECO_INPUTS = $(SECTIONS)/eco.mk $(call hashed,flow/eco.tcl) $(call hashed,flow/flow.sdc) \

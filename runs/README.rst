@@ -384,6 +384,24 @@ Each row is one flow run of ``estuary_hc`` at the slow corner (SS, 0.63 V, 100 C
      - 0
      - 0 router violations, 0 DRC markers
      - 27,207 (15,596 of cells, 11,611 of SRAM outlines)
+   * - F15
+     - d4d4b72 (F14's round 1)
+     - sign-off, two rounds of the repair after routing
+     - -82.7
+     - -836
+     - -7.7 (func), -7.6 (shift)
+     - 0
+     - 0 router violations, 0 DRC markers
+     - 27,269 (15,658 of cells, 11,611 of SRAM outlines)
+   * - X2
+     - d4d4b72 (F14's round 1; the round keeping every unchanged wire)
+     - round 2, stopped in the detailed route's first pass
+     - +0.2 (estimate after repair)
+     - 0.0 (estimate)
+     - +5.0 (estimate)
+     - not reached
+     - 2,312,717 markers at 30% of the first pass
+     - not read
 
 Up to P4, hold is read before the clock tree and without hold repair, so it only shows that hold repair will be needed. From P5 on, it is read after hold repair, with the fast corner alone loaded.
 
@@ -403,7 +421,7 @@ F11 is a clean checkout through ``make signoff`` and ``make handoff``, read as F
 
 N4 is a trial on F11's tree database, C7 two runs of F13's global-route stage (rows only in the record), and F13 a clean checkout through ``make signoff`` and ``make handoff``, read as F2. F13 was started at 20d949a and restarted from global placement at 9b6065e in the same checkout, whose synthesis and floorplan inputs had not changed; its first global-route stage (F13a) stopped in the hook's repair, and the stage alone was run again at 22dfcb1. Both are in the run record "Resistance-aware global routing".
 
-X1 is a trial of the repair after routing on F13's layout, and F14a and F14 copies of F13's build with a fresh checkout, through ``make signoff SIGNOFF_RECORD=1`` from the repair after routing on (F14 also ``make handoff``); all are in the run record "Repair after routing in the chain". X1 is read on the stage's estimate after its repair, F14a on the stage's own extraction, and F14 as F2.
+X1 is a trial of the repair after routing on F13's layout, and F14a and F14 copies of F13's build with a fresh checkout, through ``make signoff SIGNOFF_RECORD=1`` from the repair after routing on (F14 also ``make handoff``); all are in the run record "Repair after routing in the chain". X1 is read on the stage's estimate after its repair, F14a on the stage's own extraction, and F14 as F2. F15 is a copy of F14's build through a second round and sign-off, read as F2, and X2 a trial of that round on the same layout, read on its estimate after repair (same record).
 
 Records: `Trial synthesis and PEND_DEPTH <trial_synthesis.rst>`_, `Placement timing <placement_timing.rst>`_, `Clock tree <clock_tree.rst>`_, `Routing <routing.rst>`_, `First full run <first_full_run.rst>`_, `Second full run <second_full_run.rst>`_, `Closure after the second full run <closure.rst>`_, `Registered pick <registered_pick.rst>`_, `Repair after routing <repair_after_routing.rst>`_, `Resistance-aware global routing <layer_resistance.rst>`_, `Repair after routing in the chain <repair_rounds.rst>`_.
 

@@ -200,7 +200,101 @@ Every clock net kept its guides, yet the tree moved once the block was routed ag
 
 The hand-off views were built from F14 (``make handoff``). ``make handoff-test`` passes at all three corners, with the clock-to-output within 0.53 ps of the block (``ring_out_data[167]``), and ``make test-handoff-check`` passes. Pin order: 545 of 545 ring pairs level, 1,152 of 1,152 memory pins in their columns. Ring link between two slices: setup slack 350.6 / 475.1 / 546.9 ps at the slow, typical and fast corners, and a hold margin of 95.2 ps at the fast corner from the block's earliest clock-to-output (F13: 102.7 ps).
 
-What the round leaves is mostly on nets that the round itself made (previous section). Run ``ECO_ROUNDS = 2`` next: it restarts from ``5_4_eco_1.odb`` and sees those nets on extracted parasitics. Whether a second round converges, or makes new long nets of its own, has not been run.
+What the round leaves is mostly on nets that the round itself made (previous section), so F15 ran a second round.
+
+Run F15: a second round
+-----------------------
+
+F15 is a copy of F14's build (``cp -a``) with a fresh checkout, through ``make signoff SIGNOFF_RECORD=1 SIGNOFF_CORES=14`` with ``ECO_ROUNDS = 2``. Round 1's layout is F14's. Three starts stopped before round 2 repaired anything, and each led to a change in the stage:
+
+- At ca7f367 make started round 1 again, because a comment in the configuration's ECO section had changed. It was stopped after a minute, and ``5_4_eco_1.odb`` was marked current again.
+- Round 2 then stopped with a segmentation fault in the timer (``sta::ArrivalVisitor::enqueueRefPinInputDelays``) as it read the constraints over the extraction. Round 1 had written its SDC from its own session, with the repair's shift-mode hold reference on the register inputs in it, and round 2 loads that SDC and reads the constraints again. A round now passes on the SDC that it read (commit e78aa72), and round 1's SDC was replaced by that copy.
+- Round 2 next stopped on ``[ERROR EST-0104] inconsistent parasitics state`` at its first repair, as F14a's second round had. Round 1 connects its fillers to the rails after placing them (152,829 fillers with 305,658 pins connected, against none of the 153,386 in ``5_3_fillcell.odb``), and removing them after the parasitics estimate left nets marked stale. Fillers now come out as the layout is loaded, before any estimate (commit d4d4b72).
+
+Neither change alters round 1's layout, so round 1 was not run again; its repair, placement and routing are the same code. Round 2 read F14's sign-off figures to the 0.1 ps (setup -74.8 ps on 128 endpoints, 168 slew pins, fast hold -1.0 ps) and repaired 192 slew buffers, 7 setup buffers and 174 resized cells (170 of them Vt swaps), and 75 hold buffers. It changed 278 cells and 548 nets, no clock net among them, and routed every net again: global route 18.9 minutes, detailed route 78.9 minutes to 0 violations, 103.1 minutes and 27.6 GB in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off command and own checks
+     - F14 (one round)
+     - F15 (two rounds)
+   * - verdict
+     - OPEN: slack, electrical
+     - FAIL: clocks; OPEN: slack, electrical
+   * - setup, slow
+     - -74.8 ps, 128 endpoints, TNS -1.61 ns
+     - -82.7 ps, 71 endpoints, TNS -0.84 ns
+   * - hold, fast, func / shift
+     - -1.0 ps (1) / -1.0 ps (5)
+     - -7.7 ps (62) / -7.6 ps (59)
+   * - slew pins over 320 ps, slow
+     - 168 (worst 828.6 ps)
+     - 9 (worst 539.6 ps)
+   * - clock slew at the typical corner (limit 60 ps)
+     - 58.7 ps
+     - 66.0 ps, 12 pins over
+   * - ``core_clk`` insertion, skew (clock report, slow)
+     - 345.4 ps, 47.7 ps
+     - 362.8 ps (884 pins over 350 ps), 60.1 ps
+   * - ``csr_clk`` insertion
+     - 324.4 ps
+     - 329.0 ps
+   * - cell area, hold buffers, SLVT
+     - 15,596 um2, 5.04%, 8.00%
+     - 15,658 um2, 5.05%, 8.14%
+   * - power, IR drop
+     - 187.7 mW, 1.60%
+     - 187.8 mW (IR check passes)
+
+The slew misses fell from 168 pins to 9, but routing every net again moved the clock tree although every clock net kept its guides. Over the port registers and SRAM pins that both clock reports list, F15's arrivals are 2.7 to 19.2 ps later than F14's (8.5 ps on average at the port inputs), and ``csr_clk``'s pins are all 4.5 to 5.0 ps later, so the shared trunk itself got slower. The latest ``core_clk`` pin went over the 350 ps limit, a leaf net of a port entry's clock gate (34 flops, 36.7 fF) went over the clock slew limit, and the thread-port inputs lost hold: ``thr_req_wdata[170]`` into port 5's ``g_entry[1].wdata_q[10]``, whose clock comes 58 ps after the reference flop's. The round's own hold repair had left these inputs at +5 ps on round 1's clock. The worst setup path is again a bank's response into a port: ``wire33526``, a BUFx24 that round 2 inserted, drives eight loads on 51.4 fF, and the ``OA22x2`` at the far end sees 539.6 ps of slew and takes 287 ps.
+
+So a round that routes every net again does not converge, since each one moves the clock that the previous one repaired against. A further round would have to keep the clock nets' wires (trials X2 and X3 below), and until one can, the chain stays at one round (``ECO_ROUNDS = 1``, F14's result).
+
+Trial X2: keeping every unchanged wire
+--------------------------------------
+
+X2 ran round 2 on the same layout in a trial folder, with only the 274 changed nets that had wires losing them. The repair was the same as F15's. The global route took 1.1 minutes, since it routed only the 548 changed nets. The detailed router ran in its incremental mode. A first attempt, beside F15's sign-off, was killed by the machine for memory at 20% of the router's first pass (26 GB). A second, on 14 threads, counted no marker at 10% and 20% and 2,312,717 markers at 30%, as X1 had, and was killed for memory too. Since X2 kept every wire but 274, the markers do not come from the nets that it routes. Their cause has not been found.
+
+Trial X3: keeping the clock nets' wires
+---------------------------------------
+
+X3 ran round 2 once more on the same layout, with every clock net that the repair left alone keeping its wires (2,149 nets) and every other wire removed, so that the router would leave the tree as round 1 had routed it. The repair was again the same as F15's, and the global route of the signal nets took 20.8 minutes. The detailed router's first pass ended with 263,323 markers, against 62,838 in F15's first pass, which had routed every net. After that pass the router reported 196 of the kept clock nets with their pins not visited, many with every pin of the net (``u_access.g_port[7].u_port.g_entry[1].entry_clk 35 pin not visited``), so it does not take a kept wire as joined to its pins. X3 was stopped there. With X1 and X2 this shows that the installed router cannot route around kept wires in this block, so a round that keeps the clock cannot be built this way, and the chain stays at one round.
+
+Where the long routes are
+-------------------------
+
+We measured, on F15's final database, each signal net's routed wire against its pins' half-perimeter, binned by the height of the net's centre (``openroad -python`` on ``6_final.odb``; 103,954 nets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - height (um)
+     - part of the core
+     - wire / half-perimeter
+     - nets over 20 um routed more than twice their half-perimeter
+   * - 0 to 20
+     - south zone
+     - 1.03 to 1.16
+     - 53
+   * - 20 to 60
+     - lower bank row (19.4 to 61.4 um)
+     - 1.10 to 1.36
+     - 390
+   * - 60 to 90
+     - ring band (61.4 to 86.4 um)
+     - 1.26 to 1.37
+     - 562
+   * - 90 to 130
+     - upper bank row (86.4 to 128.4 um)
+     - 1.28 to 1.40
+     - 479
+   * - 130 to 170
+     - north zone
+     - 1.01 to 1.27
+     - 78
+
+The worst are two-pin nets in the lower half of the band: ``net19822`` joins pins 41.1 um apart at 65.2 um and has 182.0 um of wire, and 15 nets of more than 40 um between 60 and 70 um have 3.8 to 4.4 times their half-perimeter. The SRAMs block M1 to M4, so over a bank row M6 is the only horizontal layer left, and the 545 ring pins on each side edge span 21.6 to 126.0 um, over both bank rows and the band. Which nets make up the horizontal demand there has not been broken down. Less crowding in the band and over the bank rows, with the ring and crossbar wires spread over the north and south zones, is the next floorplan step, to be judged at global route by this same measure.
 
 IR drop in the final report
 ---------------------------
