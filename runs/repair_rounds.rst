@@ -294,7 +294,43 @@ We measured, on F15's final database, each signal net's routed wire against its 
      - 1.01 to 1.27
      - 78
 
-The worst are two-pin nets in the lower half of the band: ``net19822`` joins pins 41.1 um apart at 65.2 um and has 182.0 um of wire, and 15 nets of more than 40 um between 60 and 70 um have 3.8 to 4.4 times their half-perimeter. The SRAMs block M1 to M4, so over a bank row M6 is the only horizontal layer left, and the 545 ring pins on each side edge span 21.6 to 126.0 um, over both bank rows and the band. Which nets make up the horizontal demand there has not been broken down. Less crowding in the band and over the bank rows, with the ring and crossbar wires spread over the north and south zones, is the next floorplan step, to be judged at global route by this same measure.
+The worst are two-pin nets in the lower half of the band: ``net19822`` joins pins 41.1 um apart at 65.2 um and has 182.0 um of wire, and 15 nets of more than 40 um between 60 and 70 um have 3.8 to 4.4 times their half-perimeter. The SRAMs block M1 to M4, so over a bank row M6 is the only horizontal layer left, and the 545 ring pins on each side edge span 21.6 to 126.0 um, over both bank rows and the band. We then summed the horizontal wire on M2, M4 and M6 by height and by the block that drives each net, following repair buffers back to the first named cell (synthesized logic outside the named blocks carries no block name and is counted apart). The west ring station's outputs, which cross the slice to the east station, carry about 166,000 um of it, 545 wires of some 300 um, and they take the largest share on M6 over the upper bank row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - height (um)
+     - M6 horizontal wire (um)
+     - of it from the west ring station
+     - M4 horizontal wire (um)
+     - of it from the west ring station
+   * - 40 to 60
+     - 19,960
+     - 6,619
+     - 15,709
+     - 1,718
+   * - 60 to 80
+     - 43,184
+     - 12,173
+     - 79,946
+     - 11,660
+   * - 80 to 100
+     - 42,572
+     - 28,014
+     - 46,799
+     - 22,305
+   * - 100 to 120
+     - 35,153
+     - 12,769
+     - 16,670
+     - 2,439
+   * - 120 to 140
+     - 28,434
+     - 16,286
+     - 37,847
+     - 14,083
+
+So the ring's crossing is the largest single horizontal load over the bank rows and the band, where the crossbars and the banks' own nets need the same M6 tracks. Spreading the ring pins, and so the crossing, over the whole height of the side edges, at equal heights on both sides as now, would lower that load where the long routes are. That is the next floorplan step, to be judged at global route by these two measures.
 
 IR drop in the final report
 ---------------------------
