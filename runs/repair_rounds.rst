@@ -254,12 +254,12 @@ So a round that routes every net again does not converge, since each one moves t
 Trial X2: keeping every unchanged wire
 --------------------------------------
 
-X2 ran round 2 on the same layout in a trial folder, with only the 274 changed nets that had wires losing them. The repair was the same as F15's. The global route took 1.1 minutes, since it routed only the 548 changed nets. The detailed router ran in its incremental mode. A first attempt, beside F15's sign-off, was killed by the machine for memory at 20% of the router's first pass (26 GB). A second, on 14 threads, counted no marker at 10% and 20% and 2,312,717 markers at 30%, as X1 had, and was killed for memory too. Since X2 kept every wire but 274, the markers do not come from the nets that it routes. Their cause has not been found.
+X2 ran round 2 on the same layout in a trial folder, with only the 274 changed nets that had wires losing them. The repair was the same as F15's. The global route took 1.1 minutes, since it routed only the 548 changed nets. The detailed router ran in its incremental mode. A first attempt, beside F15's sign-off, was killed by the machine for memory at 20% of the router's first pass (26 GB). A second, on 14 threads, counted no marker at 10% and 20% and 2,312,717 markers at 30%, as X1 had, and was killed for memory too. Since X2 kept every wire but 274, most of the markers cannot come from the nets that it routes. Their cause has not been found.
 
 Trial X3: keeping the clock nets' wires
 ---------------------------------------
 
-X3 ran round 2 once more on the same layout, with every clock net that the repair left alone keeping its wires (2,149 nets) and every other wire removed, so that the router would leave the tree as round 1 had routed it. The repair was again the same as F15's, and the global route of the signal nets took 20.8 minutes. The detailed router's first pass ended with 263,323 markers, against 62,838 in F15's first pass, which had routed every net. After that pass the router reported 196 of the kept clock nets with their pins not visited, many with every pin of the net (``u_access.g_port[7].u_port.g_entry[1].entry_clk 35 pin not visited``), so it does not take a kept wire as joined to its pins. X3 was stopped there. With X1 and X2 this shows that the installed router cannot route around kept wires in this block, so a round that keeps the clock cannot be built this way, and the chain stays at one round.
+X3 ran round 2 once more on the same layout, with every clock net that the repair left alone keeping its wires (2,149 nets) and every other wire removed, so that the router would leave the tree as round 1 had routed it. The repair was again the same as F15's, and the global route of the signal nets took 20.8 minutes. The detailed router's first pass ended with 263,323 markers, against 62,838 in F15's first pass, which had routed every net. After that pass the router reported 196 of the kept clock nets with their pins not visited, many with every pin of the net (``u_access.g_port[7].u_port.g_entry[1].entry_clk 35 pin not visited``), so it does not take a kept wire as joined to its pins. X3 was stopped there. In X1, X2 and X3 alike the installed router did not work from kept wires in this block, so a round that keeps the clock could not be built this way, and the chain stays at one round.
 
 Where the long routes are
 -------------------------
