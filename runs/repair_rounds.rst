@@ -330,7 +330,7 @@ The worst are two-pin nets in the lower half of the band: ``net19822`` joins pin
      - 37,847
      - 14,083
 
-So the ring's crossing is the largest single horizontal load over the bank rows and the band, where the crossbars and the banks' own nets need the same M6 tracks. Spreading the ring pins, and so the crossing, over the whole height of the side edges, at equal heights on both sides as now, would lower that load where the long routes are. That is the next floorplan step, to be judged at global route by these two measures.
+So the ring's crossing is the largest single horizontal load over the bank rows and the band, where the crossbars and the banks' own nets need the same M6 tracks. Its peak, 80 to 100 um, lies above the ring pins' middle (73.9 um) and inside the east station's region, an 18 um strip at the east end of the upper bank row from 86.4 um up, so the wires gather toward that region as they cross. Spreading the crossing over the whole height of the side edges needs both the ring pins and the east station's region spread over that height, with the pins at equal heights on both sides as now. That is the next floorplan step, to be judged at global route by these two measures.
 
 IR drop in the final report
 ---------------------------
