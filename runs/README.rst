@@ -421,7 +421,7 @@ F11 is a clean checkout through ``make signoff`` and ``make handoff``, read as F
 
 N4 is a trial on F11's tree database, C7 two runs of F13's global-route stage (rows only in the record), and F13 a clean checkout through ``make signoff`` and ``make handoff``, read as F2. F13 was started at 20d949a and restarted from global placement at 9b6065e in the same checkout, whose synthesis and floorplan inputs had not changed; its first global-route stage (F13a) stopped in the hook's repair, and the stage alone was run again at 22dfcb1. Both are in the run record "Resistance-aware global routing".
 
-X1 is a trial of the repair after routing on F13's layout, and F14a and F14 copies of F13's build with a fresh checkout, through ``make signoff SIGNOFF_RECORD=1`` from the repair after routing on (F14 also ``make handoff``); all are in the run record "Repair after routing in the chain". X1 is read on the stage's estimate after its repair, F14a on the stage's own extraction, and F14 as F2. F15 is a copy of F14's build through a second round and sign-off, read as F2, and X2 a trial of that round on the same layout, read on its estimate after repair (same record).
+X1 is a trial of the repair after routing on F13's layout, and F14a and F14 copies of F13's build with a fresh checkout, through ``make signoff SIGNOFF_RECORD=1`` from the repair after routing on (F14 also ``make handoff``); all are in the run record "Repair after routing in the chain". X1 is read on the stage's estimate after its repair, F14a on the stage's own extraction, and F14 as F2. F15 is a copy of F14's build through a second round and sign-off, read as F2, X2 and X3 trials of that round on the same layout (X2's row read on its estimate after repair, X3 in the record only), and R1 a floorplan trial of the ring pins taken to one global route of the placed database (record only; same record).
 
 Records: `Trial synthesis and PEND_DEPTH <trial_synthesis.rst>`_, `Placement timing <placement_timing.rst>`_, `Clock tree <clock_tree.rst>`_, `Routing <routing.rst>`_, `First full run <first_full_run.rst>`_, `Second full run <second_full_run.rst>`_, `Closure after the second full run <closure.rst>`_, `Registered pick <registered_pick.rst>`_, `Repair after routing <repair_after_routing.rst>`_, `Resistance-aware global routing <layer_resistance.rst>`_, `Repair after routing in the chain <repair_rounds.rst>`_.
 

@@ -332,6 +332,32 @@ The worst are two-pin nets in the lower half of the band: ``net19822`` joins pin
 
 So the ring's crossing is the largest single horizontal load over the bank rows and the band, where the crossbars and the banks' own nets need the same M6 tracks. Its peak, 80 to 100 um, lies above the ring pins' middle (73.9 um) and inside the east station's region, an 18 um strip at the east end of the upper bank row from 86.4 um up, so the wires gather toward that region as they cross. Spreading the crossing over the whole height of the side edges needs both the ring pins and the east station's region spread over that height, with the pins at equal heights on both sides as now. That is the next floorplan step, to be judged at global route by these two measures.
 
+Trial R1 took a first look at it. Its checkout put the ring pins five M4 tracks apart instead of four, so that they span 8.5 to 139.3 um, and the east station's region over that height (18 um wide, partly beside the directory). It ran the floorplan and placement from F15's synthesis (``make place``), and then one global route of the placed database in a session of its own, beside the same route of F15's placed database, both without the clock tree and with the eleven nets of more than 500 pins left out. Neither route overflowed. In the guides:
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route of the placed database
+     - F15's floorplan
+     - trial R1
+   * - total wire
+     - 1,336,032 um
+     - 1,370,557 um
+   * - M6, M4 use
+     - 33.5%, 31.1%
+     - 41.4%, 34.5%
+   * - west station's crossing on M6 at 80 to 100 um
+     - 28,701 um
+     - 16,801 um
+   * - west station's crossing on M6 below 60 um
+     - 11,787 um
+     - 42,354 um
+   * - nets over 20 um whose guides run more than twice their half-perimeter
+     - 2,853
+     - 2,491
+
+The crossing spread as intended, and 13% fewer nets take long detours, for 2.6% more wire. Much of the crossing moved onto M6 over the lower bank row, the other layer-starved zone, so the spread is not yet the right one. These routes carry no clock tree and no repair, and their timing was not read; the floorplan check was not run on R1. The change is not adopted.
+
 IR drop in the final report
 ---------------------------
 
