@@ -134,10 +134,9 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export ECO_SLEW_MARGIN           = 20
 export ECO_WIRE_RC_SCALES        = 2 3 4
 
-# Setup is repaired to 15 ps on the estimate doubled. Routing again moved run F14's endpoints by 12.6 ps
-# on average (128 endpoints, -1.61 ns in all, against none failing before routing).
+# Setup is repaired to 15 ps. Routing again moved run F14's endpoints by 12.6 ps on average (128
+# endpoints, -1.61 ns in all, against none failing before routing).
 export ECO_SETUP_MARGIN          = 15
-export ECO_SETUP_WIRE_RC_SCALE   = 2
 export ECO_SETUP_MAX_ITERATIONS  = 500
 
 # Hold is repaired to 10 ps on extracted parasitics. Run F14 repaired to 5 ps and missed by 1.0 ps after

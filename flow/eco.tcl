@@ -215,16 +215,12 @@ if {$misses > 0} {
     record_cells "slew" $cells_step $cells_now
     lap "slew repair"
 
-    # Setup is repaired to a margin with the estimate scaled, since the nets that the repair makes are
-    # routed longer than estimated. In run F14 the first round's new nets of 30 um or more were routed
-    # at 1.52 times their pins' extent (median) and 2.44 times (one in ten or worse), and the worst path
-    # after routing ran through one of them.
+    # Setup is repaired to a margin, since routing again moves every path. The estimate stays unscaled.
+    # With it doubled (run F16a) the worst slack fell from -67.6 to -218.7 ps within 20 moves and ended
+    # at -312.7 ps, as if the nets of resized cells had been estimated again at the doubled figure.
     set cells_step $cells_now
-    set scale $::env(ECO_SETUP_WIRE_RC_SCALE)
-    set_wire_rc -signal -resistance [expr {$resistance * $scale}] -capacitance [expr {$capacitance * $scale}]
     set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
     repair_timing_helper -setup -max_iterations $::env(ECO_SETUP_MAX_ITERATIONS)
-    source $rc_file
     set cells_now [inventory]
     record_cells "setup" $cells_step $cells_now
     lap "setup repair"
