@@ -168,12 +168,12 @@ route: $(RESULTS)/5_route.odb
 # the block routed again along the unchanged nets' guides. Each round is a stage of its own, which reads
 # the previous round's layout, so that a further round starts from the last one. The final report takes
 # the layout of round ECO_ROUNDS. The detailed router's result depends on its thread count, so each round
-# keeps 14 threads, as the flow's routing does. Setup repair works every endpoint under its margin, since
-# the margin is there to absorb the changes that routing again brings to every path.
+# keeps 14 threads, as the flow's routing does. Setup repair works the total slack of the worst 10% of
+# the failing endpoints, as after global routing.
 .PHONY: eco
 ECO_ROUNDS          := 1
 ECO_CORES           := 14
-ECO_TNS_END_PERCENT := 100
+ECO_TNS_END_PERCENT := 10
 ECO_INPUTS = $(SECTIONS)/eco.mk $(call hashed,flow/eco.tcl) $(call hashed,flow/flow.sdc) \
              $(call hashed,constraints/func.sdc) $(call hashed,flow/shift_hold.sdc)
 

@@ -126,26 +126,18 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # ECO
 # Repair after routing targets 20% under the slew limit, and runs again on the Steiner estimate scaled by
-# each factor of ECO_WIRE_RC_SCALES. In run F14 the first round's new nets of 30 um or more were routed at
-# up to 4.4 times their pins' extent (3.6 times for one in a hundred), and nine of them missed the slew
-# limit after routing, so the last factor is 4. Setup repair stops after 500 rounds: on run F2's layout
-# the worst slack reached -72.4 ps in round 440, and 370 more rounds took the total from -11.3 to -10.2 ns
-# only.
+# each factor of ECO_WIRE_RC_SCALES. Setup repair stops after 500 rounds: on run F2's layout the worst
+# slack reached -72.4 ps in round 440, and 370 more rounds took the total from -11.3 to -10.2 ns only.
 export ECO_SLEW_MARGIN           = 20
-export ECO_WIRE_RC_SCALES        = 2 3 4
 
-# Setup is repaired to 15 ps. Routing again moved run F14's endpoints by 12.6 ps on average (128
-# endpoints, -1.61 ns in all, against none failing before routing).
-export ECO_SETUP_MARGIN          = 15
+# Hold is repaired to 5 ps on extracted parasitics, as in the flow. Once no endpoint is left under the
+# margin that the resizer can still mend, it keeps inserting buffers: on run F7's layout with 15 ps
+# (trial E6) it met hold with 2,387 buffers by round 960 and then grew the area by another 2.3% over
+# 10,000 rounds, held back by a bank's SRAM data input at 14.97 ps whose setup allowed no more delay.
+# Unchanged nets keep their wires through the stage, so their slack moves only with their neighbours.
+export ECO_HOLD_MARGIN           = 5
+export ECO_WIRE_RC_SCALES        = 2 3
 export ECO_SETUP_MAX_ITERATIONS  = 500
-
-# Hold is repaired to 10 ps on extracted parasitics. Run F14 repaired to 5 ps and missed by 1.0 ps after
-# routing again. Once no endpoint is left under the margin that the resizer can still mend, it keeps
-# inserting buffers: on run F7's layout with 15 ps (trial E6) it met hold with 2,387 buffers by round 960
-# and then grew the area by another 2.3% over 10,000 rounds, held back by a bank's SRAM data input at
-# 14.97 ps whose setup allowed no more delay. The buffers are therefore capped at 3% of the instances.
-export ECO_HOLD_MARGIN              = 10
-export ECO_HOLD_MAX_BUFFER_PERCENT  = 3
 
 # Shift mode's register-port hold is added to the functional constraints for the repair. With both
 # corners loaded, the register clock takes the slow corner's latency up to its divider at the fast corner

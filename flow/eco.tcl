@@ -215,20 +215,15 @@ if {$misses > 0} {
     record_cells "slew" $cells_step $cells_now
     lap "slew repair"
 
-    # Setup is repaired to a margin, since routing again moves every path. The estimate stays unscaled.
-    # With it doubled (run F16a) the worst slack fell from -67.6 to -218.7 ps within 20 moves and ended
-    # at -312.7 ps, as if the nets of resized cells had been estimated again at the doubled figure.
     set cells_step $cells_now
-    set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
     repair_timing_helper -setup -max_iterations $::env(ECO_SETUP_MAX_ITERATIONS)
     set cells_now [inventory]
     record_cells "setup" $cells_step $cells_now
     lap "setup repair"
 
     set cells_step $cells_now
-    set ::env(SETUP_SLACK_MARGIN) 0
     set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_MARGIN)
-    repair_timing_helper -hold -max_buffer_percent $::env(ECO_HOLD_MAX_BUFFER_PERCENT)
+    repair_timing_helper -hold
     set cells_now [inventory]
     record_cells "hold" $cells_step $cells_now
     lap "hold repair"
