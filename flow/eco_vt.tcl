@@ -6,6 +6,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set started [clock seconds]
 
+# Fillers come out before the parasitics estimate, as in the repair rounds: the rounds connect them to
+# the rails, and the resizer then stops on EST-0104. They go back in the same gaps at the end.
+remove_fillers
+
 # EXTRACTION
 # The extraction goes over a placement estimate of every net, as in the repair rounds (EST-0104).
 define_process_corner -ext_model_index 0 X
@@ -119,6 +123,10 @@ puts $handle "Vt swaps on the routed layout, timed on its extraction.\n"
 puts $handle [join $report_lines \n]
 puts $handle [format "\ntotal %.1f min" [expr {([clock seconds] - $started) / 60.0}]]
 close $handle
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
 
 file copy -force $::env(RESULTS_DIR)/5_4_eco_$::env(ECO_ROUNDS).sdc $::env(RESULTS_DIR)/5_5_eco_vt.sdc
 orfs_write_db $::env(RESULTS_DIR)/5_5_eco_vt.odb
