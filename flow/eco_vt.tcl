@@ -65,8 +65,13 @@ proc figures {point} {
 set report_lines [figures "routed"]
 set before [masters]
 
+# SWAPS FOR SETUP
+repair_timing -setup -sequence vt_swap -setup_margin 0 -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
+    -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp -max_iterations 2000 -verbose
+
 # SWAPS FOR SLEW
-# A driver that misses the slew limit at one of its loads is swapped to its fastest Vt.
+# A driver that misses the slew limit at one of its loads is swapped to its fastest Vt. This comes after
+# the resizer, which stopped on EST-0104 once cells had been swapped outside it.
 set slew_swaps 0
 set unread 0
 foreach corner $::env(CORNERS) {
@@ -93,10 +98,6 @@ if {$unread > 0} {
     utl::error FLW 972 "$unread slew report lines name no pin"
 }
 lappend report_lines "drivers swapped for slew: $slew_swaps"
-
-# SWAPS FOR SETUP
-repair_timing -setup -sequence vt_swap -setup_margin 0 -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
-    -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp -max_iterations 2000 -verbose
 
 # Every change must be a Vt swap of the same footprint, or the wires would no longer meet the pins.
 set after [masters]
