@@ -136,6 +136,9 @@ export ECO_SLEW_MARGIN           = 20
 # 10,000 rounds, held back by a bank's SRAM data input at 14.97 ps whose setup allowed no more delay.
 # Unchanged nets keep their wires through the stage, so their slack moves only with their neighbours.
 export ECO_HOLD_MARGIN           = 5
+
+# The Vt swaps after the last round work the failing paths in up to three passes.
+export ECO_VT_PASSES             = 3
 export ECO_WIRE_RC_SCALES        = 2 3
 export ECO_SETUP_MAX_ITERATIONS  = 500
 

@@ -66,12 +66,40 @@ set report_lines [figures "routed"]
 set before [masters]
 
 # SWAPS FOR SETUP
-repair_timing -setup -sequence vt_swap -setup_margin 0 -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
-    -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp -max_iterations 2000 -verbose
+# Every cell of the data path of a failing endpoint's worst path is swapped to its fastest Vt, and the
+# paths are read again, for a few passes. The clock path is left alone. The resizer's own Vt swaps
+# stopped with a segmentation fault on this layout.
+proc swap_to_fastest {inst} {
+    set master [get_property [get_lib_cells -of_objects $inst] name]
+    if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base]} {
+        return 0
+    }
+    if {[get_lib_cells -quiet */${base}_ASAP7_75t_SL] eq ""} {
+        return 0
+    }
+    replace_cell $inst ${base}_ASAP7_75t_SL
+    return 1
+}
+
+set setup_swaps 0
+for {set pass 1} {$pass <= $::env(ECO_VT_PASSES)} {incr pass} {
+    set swapped 0
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0.0] {
+        foreach pin [[$path_end path] pins] {
+            if {[get_property $pin is_register_clock]} break
+            set inst [get_cells -quiet -of_objects $pin]
+            if {$inst ne ""} {
+                incr swapped [swap_to_fastest $inst]
+            }
+        }
+    }
+    incr setup_swaps $swapped
+    lappend report_lines "setup pass $pass: $swapped cells swapped"
+    if {$swapped == 0} break
+}
 
 # SWAPS FOR SLEW
-# A driver that misses the slew limit at one of its loads is swapped to its fastest Vt. This comes after
-# the resizer, which stopped on EST-0104 once cells had been swapped outside it.
+# A driver that misses the slew limit at one of its loads is swapped to its fastest Vt.
 set slew_swaps 0
 set unread 0
 foreach corner $::env(CORNERS) {
@@ -84,13 +112,7 @@ foreach corner $::env(CORNERS) {
         set net [get_nets -quiet -of_objects $pin]
         if {$net eq ""} continue
         foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-            set inst [get_cells -of_objects $driver]
-            set master [get_property [get_lib_cells -of_objects $inst] name]
-            if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base]} continue
-            set faster ${base}_ASAP7_75t_SL
-            if {[get_lib_cells -quiet */$faster] eq ""} continue
-            replace_cell $inst $faster
-            incr slew_swaps
+            incr slew_swaps [swap_to_fastest [get_cells -of_objects $driver]]
         }
     }
 }
