@@ -187,7 +187,7 @@ $(eval $(call eco_round,2,$(RESULTS)/5_4_eco_1.odb))
 $(eval $(call eco_round,3,$(RESULTS)/5_4_eco_2.odb))
 
 # The last step swaps threshold voltages only, so that it leaves every wire as routed.
-$(RESULTS)/5_5_eco_vt.odb: $(RESULTS)/5_4_eco_$(ECO_ROUNDS).odb $(SECTIONS)/eco.mk $(call hashed,flow/eco_vt.tcl) \
+$(RESULTS)/5_5_eco_vt.odb: $(RESULTS)/5_4_eco_$(ECO_ROUNDS).odb $(SECTIONS)/vt_swaps.mk $(call hashed,flow/eco_vt.tcl) \
                            $(call hashed,flow/flow.sdc) $(call hashed,constraints/func.sdc)
 	$(ORFS) NUM_CORES=$(ECO_CORES) ECO_ROUNDS=$(ECO_ROUNDS) RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_eco_vt run
 

@@ -136,9 +136,6 @@ export ECO_SLEW_MARGIN           = 20
 # 10,000 rounds, held back by a bank's SRAM data input at 14.97 ps whose setup allowed no more delay.
 # Unchanged nets keep their wires through the stage, so their slack moves only with their neighbours.
 export ECO_HOLD_MARGIN           = 5
-
-# The Vt swaps after the last round work the failing paths in up to three passes.
-export ECO_VT_PASSES             = 3
 export ECO_WIRE_RC_SCALES        = 2 3
 export ECO_SETUP_MAX_ITERATIONS  = 500
 
@@ -148,6 +145,10 @@ export ECO_SETUP_MAX_ITERATIONS  = 500
 # shows (on run F13's layout -89.0 ps against -15.3 ps), and the repair gives them more delay than shift
 # mode needs; their setup budget is most of the register clock's 1,666 ps period.
 export ECO_EXTRA_SDC             = $(PROJECT_ROOT)/flow/shift_hold.sdc
+
+# VT SWAPS
+# The Vt swaps after the last round work the failing paths in up to three passes.
+export ECO_VT_PASSES = 3
 
 # FINAL
 # The fakeram macros have abstracts only, so the GDS leaves their cells empty.
