@@ -6,8 +6,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set started [clock seconds]
 
-# Fillers come out before the parasitics estimate, as in the repair rounds: the rounds connect them to
-# the rails, and the resizer then stops on EST-0104. They go back in the same gaps at the end.
+# Fillers come out before the extraction, as in the repair rounds, and go back in the same gaps at the end.
 remove_fillers
 
 # EXTRACTION
@@ -68,7 +67,7 @@ set before [masters]
 # SWAPS FOR SETUP
 # Every cell of the data path of a failing endpoint's worst path is swapped to its fastest Vt, and the
 # paths are read again, for a few passes. The clock path is left alone. The resizer's own Vt swaps
-# stopped with a segmentation fault on this layout.
+# stopped on EST-0104 or with a segmentation fault on run F14's round-1 layout.
 proc swap_to_fastest {inst} {
     set master [get_property [get_lib_cells -of_objects $inst] name]
     if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base]} {

@@ -1,0 +1,90 @@
+Margins in the round and Vt swaps after it
+==========================================
+
+Run F14's round of repair after routing left setup at -74.8 ps (128 endpoints), hold at -1.0 ps and 168 pins over the slew limit, most of it on nets that the round's own repair made and that were routed longer than its estimate. A second round that routes every net again moved the clock tree (run F15). These notes cover two attempts on F14's input: margins in the round itself (runs F16a and F16, both stopped), and a stage after the round that swaps threshold voltages only, so that no wire moves (run F17).
+
+How long the round's new nets were routed
+-----------------------------------------
+
+A script in ``openroad -python`` compared the nets of F14's round-1 layout with those of F13's routed layout, and read each net's routed wire against its pins' bounding box (nets whose pins span 30 um or more):
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets
+     - count
+     - median
+     - one in ten
+     - one in a hundred
+     - largest
+     - over 2x
+     - over 3x
+   * - made by the round
+     - 951
+     - 1.52
+     - 2.44
+     - 3.61
+     - 4.44
+     - 235
+     - 40
+   * - kept from F13
+     - 10,194
+     - 1.12
+     - 1.91
+     - 3.29
+     - 4.81
+     - 883
+     - 205
+
+The round repaired setup on the unscaled estimate with no margin, and its worst path after routing ran through one of these nets.
+
+Runs F16a and F16: margins in the round
+---------------------------------------
+
+Both are copies of F14's build (``cp -a``) with a fresh checkout, so make started at round 1 on F13's routed layout, as F14 did, on 14 threads.
+
+F16a (commit 447d525) repaired setup to 15 ps on every failing endpoint with the Steiner estimate doubled, slew also at four times the estimate, and hold to 10 ps with the buffers capped at 3% of the instances. The setup repair went the wrong way:
+
+.. code-block:: text
+
+      0* |  0 |    0 |   0 | 0 |  0 | +0.0% |  -67.587 | -38362.7 |  -4633.6 |  445 | ...shadow_window\[11\]$_DFFE_PP_/D
+     20* |  0 |   16 |   2 | 0 |  1 | +0.0% | -218.733 | -38391.6 | -27212.2 |  445 | ...pick_write_q$_SDFF_PN0_/D
+  final |  0 | 1814 | 142 | 0 | 49 | +0.1% | -312.725 | -55149.6 | -89124.9 | 1025 | u_fill.pm_rd_handle\[20\]$_DFFE_PP_/D
+
+This is what nets of resized cells estimated again at the doubled figure would give; it was not traced further. F16a was stopped in its global route.
+
+F16 (commit 72da9ac) kept the margins and the fourth slew pass, and repaired setup on the unscaled estimate. The repair met its margins on the estimate:
+
+.. code-block:: text
+
+  round 1, repaired, estimated   slow  setup  worst     12.3 ps  TNS        0.0 ps  failing     0
+  round 1, repaired, estimated   slow  hold   worst     10.4 ps  TNS        0.0 ps  failing     0
+  round 1, repaired, estimated   slow  slew   pins over the limit     0
+  round 1, repaired, estimated   fast  hold   worst     10.0 ps  TNS        0.0 ps  failing     0
+  [INFO FLW-0961] Round 1: 2653 cells changed, 111 Vt swaps kept in place, 5124 nets changed, 102418 wires removed for routing again
+
+It added 1,050 slew buffers, 67 setup buffers and 1,466 hold buffers (F14: 1,049, 8 and 443). The global route had no overflow (1,601,267 um). The detailed route followed F14's closely up to its 40th pass and then held 9 violations (M4 and M5 rect-only and spacing, one short on M4 and one on M6) from pass 42 on. One worker of pass 53 ran for more than 60 minutes at 90% with no progress, and the run was stopped 2 h 35 min into the detailed route. F14's route had also ended late: 3 violations from pass 53 to 59 and 0 at pass 60. The cause of the stall was not found, and the three times as many hold buffers in the band are only a suspect. The round's settings went back to F14's (commit 14c19ed).
+
+Run F17: Vt swaps on the routed layout
+--------------------------------------
+
+A swap between LVT and SLVT keeps the cell's footprint and pin shapes, so every wire stays as routed, and the timing after the swaps is the timing that they were chosen on. ``flow/eco_vt.tcl`` is a make stage after the last round (``5_5_eco_vt.odb``). It extracts the layout, swaps to SLVT every data-path cell of each failing endpoint's worst path (up to three passes), then swaps each driver of a net with a pin over the slew limit, and fails if any change is not a Vt swap of the same footprint. The clock path is left alone. The resizer's own Vt-swap move (``repair_timing -sequence vt_swap``) stopped with a segmentation fault on this layout in its first pass, so the timer's paths choose the cells.
+
+F17 is the F16 checkout moved to commit 62adec7, on F14's round-1 layout. F14's round had written its SDC from its own session, with the shift-mode hold references; the current round writes a copy of the SDC that it read, so that copy (``5_1_grt.sdc``) was put in its place, and the round's database and content stamps were left as they were, so that make started at the new stage. The stage's first forms used the resizer and stopped in it: on EST-0104 at the start of its Vt-swap pass, with the fillers in place and again with them removed, and, once the slew swaps came after it, with the segmentation fault.
+
+.. code-block:: text
+
+  routed       slow  setup  worst    -74.8 ps  TNS    -1605.9 ps
+  routed       slow  slew   pins over the limit 168
+  routed       fast  hold   worst     -1.0 ps  TNS       -1.0 ps
+  setup pass 1: 611 cells swapped
+  setup pass 2: 0 cells swapped
+  drivers swapped for slew: 27
+  cells swapped in all: 638
+  swapped      slow  setup  worst     -5.1 ps  TNS       -9.9 ps
+  swapped      slow  slew   pins over the limit 164
+  swapped      fast  hold   worst     -1.0 ps  TNS       -1.0 ps
+
+The stage took 3.4 minutes. The second pass found no cell left to swap on the failing paths, so what is left needs sizes or buffers, which move wires.
+
+SIGNOFF_RESULTS
