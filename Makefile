@@ -166,10 +166,10 @@ route: $(RESULTS)/5_route.odb
 # ECO AFTER ROUTING
 # Slew, capacitance, setup and hold are repaired on extracted parasitics, the changed cells legalized and
 # the block routed again along the unchanged nets' guides. Each round is a stage of its own, which reads
-# the previous round's layout, so that a further round starts from the last one. Vt swaps follow on the
-# layout of round ECO_ROUNDS, and the final report takes theirs. The detailed router's result depends on
-# its thread count, so each round keeps 14 threads, as the flow's routing does. Setup repair works the
-# total slack of the worst 10% of the failing endpoints, as after global routing.
+# the previous round's layout, so that a further round starts from the last one. The final report takes
+# the layout of round ECO_ROUNDS. The detailed router's result depends on its thread count, so each round
+# keeps 14 threads, as the flow's routing does. Setup repair works the total slack of the worst 10% of
+# the failing endpoints, as after global routing.
 .PHONY: eco
 ECO_ROUNDS          := 1
 ECO_CORES           := 14
@@ -186,12 +186,7 @@ $(eval $(call eco_round,1,$(RESULTS)/5_route.odb))
 $(eval $(call eco_round,2,$(RESULTS)/5_4_eco_1.odb))
 $(eval $(call eco_round,3,$(RESULTS)/5_4_eco_2.odb))
 
-# The Vt swaps keep every cell's footprint, so they leave every wire as routed.
-$(RESULTS)/5_5_eco_vt.odb: $(RESULTS)/5_4_eco_$(ECO_ROUNDS).odb $(SECTIONS)/vt_swaps.mk $(call hashed,flow/eco_vt.tcl) \
-                           $(call hashed,flow/flow.sdc) $(call hashed,constraints/func.sdc)
-	$(ORFS) NUM_CORES=$(ECO_CORES) ECO_ROUNDS=$(ECO_ROUNDS) RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_eco_vt run
-
-ECO_RESULT := $(RESULTS)/5_5_eco_vt
+ECO_RESULT := $(RESULTS)/5_4_eco_$(ECO_ROUNDS)
 eco: $(ECO_RESULT).odb
 
 # FINAL

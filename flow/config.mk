@@ -146,10 +146,6 @@ export ECO_SETUP_MAX_ITERATIONS  = 500
 # mode needs; their setup budget is most of the register clock's 1,666 ps period.
 export ECO_EXTRA_SDC             = $(PROJECT_ROOT)/flow/shift_hold.sdc
 
-# VT SWAPS
-# The Vt swaps after the last round work the failing paths in up to three passes.
-export ECO_VT_PASSES = 3
-
 # FINAL
 # The fakeram macros have abstracts only, so the GDS leaves their cells empty.
 export GDS_ALLOW_EMPTY      = fakeram.*

@@ -402,6 +402,33 @@ Each row is one flow run of ``estuary_hc`` at the slow corner (SS, 0.63 V, 100 C
      - not reached
      - 2,312,717 markers at 30% of the first pass
      - not read
+   * - F16a
+     - 447d525 (F13's layout)
+     - round 1 with margins and the estimate doubled for setup, stopped in its global route
+     - -312.7 (estimate after repair)
+     - -89,125 (estimate)
+     - +10.0 (estimate)
+     - not reached
+     - not reached
+     - not read
+   * - F16
+     - 72da9ac (F13's layout)
+     - round 1 with margins, stopped in the detailed route's pass 53
+     - +12.3 (estimate after repair)
+     - 0.0 (estimate)
+     - +10.0 (estimate)
+     - 0
+     - 9 router violations from pass 42 on
+     - not read
+   * - F17
+     - 62adec7 (F14's round 1)
+     - sign-off, after Vt swaps on the routed layout
+     - F17_WNS
+     - F17_TNS
+     - F17_HOLD
+     - 0
+     - F17_DRC
+     - F17_AREA
 
 Up to P4, hold is read before the clock tree and without hold repair, so it only shows that hold repair will be needed. From P5 on, it is read after hold repair, with the fast corner alone loaded.
 
@@ -423,7 +450,9 @@ N4 is a trial on F11's tree database, C7 two runs of F13's global-route stage (r
 
 X1 is a trial of the repair after routing on F13's layout, and F14a and F14 copies of F13's build with a fresh checkout, through ``make signoff SIGNOFF_RECORD=1`` from the repair after routing on (F14 also ``make handoff``); all are in the run record "Repair after routing in the chain". X1 is read on the stage's estimate after its repair, F14a on the stage's own extraction, and F14 as F2. F15 is a copy of F14's build through a second round and sign-off, read as F2, X2 and X3 trials of that round on the same layout (X2's row read on its estimate after repair, X3 in the record only), and R1 a floorplan trial of the ring pins taken to one global route of the placed database (record only; same record).
 
-Records: `Trial synthesis and PEND_DEPTH <trial_synthesis.rst>`_, `Placement timing <placement_timing.rst>`_, `Clock tree <clock_tree.rst>`_, `Routing <routing.rst>`_, `First full run <first_full_run.rst>`_, `Second full run <second_full_run.rst>`_, `Closure after the second full run <closure.rst>`_, `Registered pick <registered_pick.rst>`_, `Repair after routing <repair_after_routing.rst>`_, `Resistance-aware global routing <layer_resistance.rst>`_, `Repair after routing in the chain <repair_rounds.rst>`_.
+F16a and F16 are copies of F14's build with a fresh checkout, through round 1 of the repair after routing with margins, both stopped; F16a is read on its estimate after repair, F16 on its estimate and its router log. F17 is F16's checkout on F14's round-1 layout through the Vt swaps and ``make signoff SIGNOFF_RECORD=1``, read as F2. All three are in the run record "Margins in the round and Vt swaps after it".
+
+Records: `Trial synthesis and PEND_DEPTH <trial_synthesis.rst>`_, `Placement timing <placement_timing.rst>`_, `Clock tree <clock_tree.rst>`_, `Routing <routing.rst>`_, `First full run <first_full_run.rst>`_, `Second full run <second_full_run.rst>`_, `Closure after the second full run <closure.rst>`_, `Registered pick <registered_pick.rst>`_, `Repair after routing <repair_after_routing.rst>`_, `Resistance-aware global routing <layer_resistance.rst>`_, `Repair after routing in the chain <repair_rounds.rst>`_, `Margins in the round and Vt swaps after it <vt_swaps.rst>`_.
 
 RTL freeze
 ----------
