@@ -423,12 +423,12 @@ Each row is one flow run of ``estuary_hc`` at the slow corner (SS, 0.63 V, 100 C
    * - F17
      - 62adec7 (F14's round 1)
      - sign-off, after Vt swaps on the routed layout
-     - F17_WNS
-     - F17_TNS
-     - F17_HOLD
+     - -5.1
+     - -10
+     - -1.0 (func), -1.0 (shift)
      - 0
-     - F17_DRC
-     - F17_AREA
+     - 29,856 DRC markers in 5 rules, 119 database wires missing from the GDS, 20,443 corner-spacing violations in the routing check
+     - 15,596 of cells (as F14)
 
 Up to P4, hold is read before the clock tree and without hold repair, so it only shows that hold repair will be needed. From P5 on, it is read after hold repair, with the fast corner alone loaded.
 

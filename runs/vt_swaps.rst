@@ -87,4 +87,30 @@ F17 is the F16 checkout moved to commit 62adec7, on F14's round-1 layout. F14's 
 
 The stage took 3.4 minutes. The second pass found no cell left to swap on the failing paths, so what is left needs sizes or buffers, which move wires.
 
-SIGNOFF_RESULTS
+The final report, GDS and ``make signoff SIGNOFF_RECORD=1`` followed (``make handoff`` beside them). The sign-off command's timing agreed with the stage's own figures:
+
+.. code-block:: text
+
+  OPEN  slack        33 of 36 items passed
+        fail setup/func/SS: -0.005137 ns (at least 0), u_access.g_port[2].u_port.granted_slot[0]$_DFF_P_/QN to
+             u_access.g_bank[14].u_bank.a_data[5]$_DFF_P_/D; 2 of 39743 endpoints miss, by 0.009861 ns in all
+        fail hold/func/FF: -0.001029 ns (at least 0), u_access.g_bank[5].u_bank.claim_word[0]$_DFF_P_/QN to
+             u_access.g_bank[5].u_bank.a_data[0]$_DFF_P_/D; 3 of 39741 endpoints miss, by 0.001384 ns in all
+  OPEN  electrical   7 of 13 items passed
+        fail slew/func/SS: 164 pins over; worst _102985_/B1 0.8231 ns (at most 0.32)
+  FAIL  routing      4 of 21 items passed
+        fail rules/Corner_Spacing/M3: 11465 in .../routing/violations.txt: _000035_ and _060134_ at 228.483 76.548 um, ...
+  FAIL  lvs          6 of 7 items passed
+        fail gds/wires: 119 wires, vias or pins of the database are missing from the GDS: on M2 at 262.194 9.297 um, ...
+  FAIL  drc          2 of 8 items passed
+        fail rule/M2.S.6: 849 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...; stock blocks have none
+        fail rule/M3.S.6: 3864 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...; stock blocks have none
+        fail rule/V1.M2.EN.2: 25097 of 'enclosure of V1 by M2 on one side : 5nm' ...; stock blocks have none
+
+The verdict was SIGNOFF FAIL (22 checks passed; routing, drc and lvs failed; slack and electrical open). The routing check counted 2,102, 11,465, 5,568 and 1,308 corner-spacing violations on M2 to M5, against none in F14. The own checks passed: clock report, cell shares (SLVT 8.63%, hold buffers 5.04%), both simulations and the floorplan check.
+
+So the swaps took setup from -74.8 ps at 128 endpoints to -5.1 ps at 2, but the layout that the stage wrote was no longer F14's. A comparison in ``openroad -python`` of the stage's input and output databases found no instance moved, 638 masters changed, and 68,477 nets with a different wire length, of which only 1,312 touch a swapped cell. The GDS step warned 123 times of joining paths at short-edged segments, where F14's had no such warning. The stage extracted the layout and wrote its database in the same session, and the extractor's RC segment generation is the likely cause of the rewritten wires; this was not confirmed. The repair rounds extract before they remove every wire, which is why they never showed it.
+
+The stage was taken out of the chain again (commit 934db12), so ``make`` rebuilds F14's layout, and F14 stays the best routed database and the source of ``runs/signoff.csv``, the hand-off views and the integration notes. F17's figures are not recorded with ``--record``.
+
+Next step: choose the swaps on an extracted copy and apply them, with ``dbInst`` master swaps only, to the database as the round wrote it, in a session that runs no extraction; then check that every wire is unchanged before the final report.
