@@ -109,7 +109,7 @@ The final report, GDS and ``make signoff SIGNOFF_RECORD=1`` followed (``make han
 
 The verdict was SIGNOFF FAIL (22 checks passed; routing, drc and lvs failed; slack and electrical open). The routing check counted 2,102, 11,465, 5,568 and 1,308 corner-spacing violations on M2 to M5, against none in F14. The own checks passed: clock report, cell shares (SLVT 8.63%, hold buffers 5.04%), both simulations and the floorplan check.
 
-So the swaps took setup from -74.8 ps at 128 endpoints to -5.1 ps at 2, but the layout that the stage wrote was no longer F14's. A comparison in ``openroad -python`` of the stage's input and output databases found no instance moved, 638 masters changed, and 68,477 nets with a different wire length, of which only 1,312 touch a swapped cell. The GDS step warned 123 times of joining paths at short-edged segments, where F14's had no such warning. The stage extracted the layout and wrote its database in the same session, and the extractor's RC segment generation is the likely cause of the rewritten wires; this was not confirmed. The repair rounds extract before they remove every wire, which is why they never showed it.
+So the swaps took setup from -74.8 ps at 128 endpoints to -5.1 ps at 2, but the layout that the stage wrote was no longer F14's. A comparison in ``openroad -python`` of the stage's input and output databases found no instance moved, 638 masters changed, and 68,477 nets with a different wire length, of which only 1,312 touch a swapped cell. The GDS step warned 123 times of joining paths at short-edged segments, where F14's had no such warning. The stage extracted the layout and wrote its database in the same session. A check after the run confirmed the cause: F14's round-1 database, loaded, extracted and written again with nothing else done, also has 68,477 nets with a different wire length. The repair rounds extract before they remove every wire, which is why they never showed it. A round that finds nothing to repair, however, writes the layout after its extraction, so it would write rewritten wires too; no run has reached that branch, and it is not fixed yet.
 
 The stage was taken out of the chain again (commit 934db12), so ``make`` rebuilds F14's layout, and F14 stays the best routed database and the source of ``runs/signoff.csv``, the hand-off views and the integration notes. F17's figures are not recorded with ``--record``.
 
