@@ -166,8 +166,8 @@ route: $(RESULTS)/5_route.odb
 # ECO AFTER ROUTING
 # Slew, capacitance, setup and hold are repaired on extracted parasitics, the changed cells legalized and
 # the block routed again along the unchanged nets' guides. Each round is a stage of its own, which reads
-# the previous round's layout, so that a further round starts from the last one. The final report takes
-# the layout of round ECO_ROUNDS. The detailed router's result depends on its thread count, so each round
+# the previous round's layout, so that a further round starts from the last one. Vt swaps follow on the
+# layout of round ECO_ROUNDS, and the final report takes theirs. The detailed router's result depends on its thread count, so each round
 # keeps 14 threads, as the flow's routing does. Setup repair works the total slack of the worst 10% of
 # the failing endpoints, as after global routing.
 .PHONY: eco
@@ -186,7 +186,27 @@ $(eval $(call eco_round,1,$(RESULTS)/5_route.odb))
 $(eval $(call eco_round,2,$(RESULTS)/5_4_eco_1.odb))
 $(eval $(call eco_round,3,$(RESULTS)/5_4_eco_2.odb))
 
-ECO_RESULT := $(RESULTS)/5_4_eco_$(ECO_ROUNDS)
+# VT SWAPS
+# The Vt swaps keep every cell's footprint and pins, so they leave every wire as routed. Two steps choose
+# them on the extraction of the last round's layout (functional mode, then shift mode) and write no
+# database, since the extraction rewrites the wires of the database that it reads; a third applies them
+# to that layout as read, and the stage's database is kept only if it differs from that layout in the
+# listed masters alone.
+ECO_VT_OBJECTS := $(FLOW_WORK)/objects/asap7/estuary_hc/$(FLOW_VARIANT)
+ECO_VT_REPORTS := $(FLOW_WORK)/reports/asap7/estuary_hc/$(FLOW_VARIANT)
+$(RESULTS)/5_5_eco_vt.odb: $(RESULTS)/5_4_eco_$(ECO_ROUNDS).odb $(SECTIONS)/vt_swaps.mk \
+                           $(call hashed,flow/eco_vt.tcl flow/eco_vt_compare.py flow/flow.sdc constraints/func.sdc constraints/shift.sdc)
+	rm -f $(ECO_VT_OBJECTS)/5_5_eco_vt_unchecked.odb $(ECO_VT_OBJECTS)/5_5_eco_vt_swaps.txt
+	for step in choose-func choose-shift apply; do \
+	    $(ORFS) NUM_CORES=$(ECO_CORES) ECO_ROUNDS=$(ECO_ROUNDS) ECO_VT_STEP=$$step \
+	        RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_eco_vt_$$step run || exit 1; \
+	done
+	ECO_VT_BEFORE=$< ECO_VT_AFTER=$(ECO_VT_OBJECTS)/5_5_eco_vt_unchecked.odb ECO_VT_SWAPS=$(ECO_VT_OBJECTS)/5_5_eco_vt_swaps.txt \
+	    openroad -python -exit flow/eco_vt_compare.py > $(ECO_VT_REPORTS)/5_5_eco_vt_compare.txt 2>&1; \
+	    status=$$?; cat $(ECO_VT_REPORTS)/5_5_eco_vt_compare.txt; exit $$status
+	mv $(ECO_VT_OBJECTS)/5_5_eco_vt_unchecked.odb $@
+
+ECO_RESULT := $(RESULTS)/5_5_eco_vt
 eco: $(ECO_RESULT).odb
 
 # FINAL

@@ -146,6 +146,15 @@ export ECO_SETUP_MAX_ITERATIONS  = 500
 # mode needs; their setup budget is most of the register clock's 1,666 ps period.
 export ECO_EXTRA_SDC             = $(PROJECT_ROOT)/flow/shift_hold.sdc
 
+# VT SWAPS
+# The Vt swaps after the last round work the failing paths in up to three passes. Setup swaps take every
+# path within 5 ps of failing; hold swaps take every path within 2 ps, and slow a cell only where its
+# setup slack is at least 20 ps in each mode.
+export ECO_VT_PASSES           = 3
+export ECO_VT_SETUP_MARGIN     = 5
+export ECO_VT_HOLD_MARGIN      = 2
+export ECO_VT_HOLD_SETUP_GUARD = 20
+
 # FINAL
 # The fakeram macros have abstracts only, so the GDS leaves their cells empty.
 export GDS_ALLOW_EMPTY      = fakeram.*

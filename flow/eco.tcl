@@ -384,10 +384,6 @@ if {$misses > 0} {
     close $handle
     lappend round_summary [format "round %d: detailed route ended with %d violations" $round $drc_markers]
     lap "fill and checks"
-} else {
-    filler_placement $::env(FILL_CELLS)
-    check_placement
-    global_connect
 }
 
 # REPORT
@@ -416,4 +412,10 @@ utl::info FLW 963 "ECO report in $report"
 # SDC carried the repair's shift-mode hold reference on the register inputs, and the next round, which
 # loads it and then reads the constraints again, stopped with a segmentation fault in the timer (run F15).
 file copy -force $::env(RESULTS_DIR)/$sdc_in $::env(RESULTS_DIR)/5_4_eco_$round.sdc
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco_$round.odb
+if {$repaired} {
+    orfs_write_db $::env(RESULTS_DIR)/5_4_eco_$round.odb
+} else {
+    # The extraction rewrites the wires of the database in memory (run F17), so a round with nothing to
+    # repair passes on the layout file that it read.
+    file copy -force $::env(RESULTS_DIR)/$layout_in $::env(RESULTS_DIR)/5_4_eco_$round.odb
+}

@@ -1,0 +1,314 @@
+# Threshold-voltage swaps on the routed layout of the last repair round. A swap keeps the cell's footprint
+# and pins, so every wire stays as routed. ECO_VT_STEP names the step:
+#   choose-func   times the layout on its extraction with the functional constraints, swaps the data
+#                 cells of failing setup paths to SLVT, the drivers of slew misses to SLVT and one cell of
+#                 each failing hold path to the next slower Vt, and writes the list of swaps and each
+#                 cell's setup slack after them;
+#   choose-shift  applies that list, times the layout with the shift-mode constraints and slows one cell
+#                 of each failing hold path where both modes leave the setup guard, and adds to the list;
+#   apply         reads the routed layout again, changes only the masters that the list names, and writes
+#                 the stage's database.
+# The extraction rewrites wires in the database it reads (run F17: 68,477 nets changed by loading,
+# extracting and writing alone, with 119 wires then missing from the GDS), so the two choosing steps
+# write no database, and the apply step, which writes one, does not extract.
+source $::env(SCRIPTS_DIR)/load.tcl
+set step $::env(ECO_VT_STEP)
+set layout_in 5_4_eco_$::env(ECO_ROUNDS)
+load_design $layout_in.odb $layout_in.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set started [clock seconds]
+set swap_file $::env(OBJECTS_DIR)/5_5_eco_vt_swaps.txt
+set slack_file $::env(OBJECTS_DIR)/5_5_eco_vt_func_slack.txt
+set report_file $::env(REPORTS_DIR)/5_5_eco_vt.rpt
+
+# Vt of a master: L is the slowest, SL the fastest.
+proc vt_parts {master} {
+    if {[regexp {^(.*)_ASAP7_75t_(L|R|SL)$} $master -> base vt]} {
+        return [list $base $vt]
+    }
+    return {}
+}
+
+proc read_swaps {} {
+    set swaps {}
+    set handle [open $::swap_file]
+    while {[gets $handle line] >= 0} {
+        if {[string match "#*" $line] || [string trim $line] eq ""} continue
+        if {[llength $line] != 4} {
+            utl::error FLW 973 "Unparsed line in $::swap_file: $line"
+        }
+        lappend swaps $line
+    }
+    close $handle
+    return $swaps
+}
+
+# Every swap keeps the base cell and its footprint, or the wires would no longer meet the pins.
+proc check_swap {name old new} {
+    set old_parts [vt_parts $old]
+    set new_parts [vt_parts $new]
+    set old_master [[ord::get_db] findMaster $old]
+    set new_master [[ord::get_db] findMaster $new]
+    if {$old_parts eq "" || $new_parts eq "" || [lindex $old_parts 0] ne [lindex $new_parts 0]
+            || $old_master eq "NULL" || $new_master eq "NULL"
+            || [$old_master getWidth] != [$new_master getWidth] || [$old_master getHeight] != [$new_master getHeight]} {
+        utl::error FLW 970 "$name from $old to $new is not a Vt swap of the same footprint"
+    }
+}
+
+if {$step eq "apply"} {
+    # APPLY
+    # The masters change in the database alone: no timing, no extraction, no filler change.
+    set count 0
+    foreach swap [read_swaps] {
+        lassign $swap name old new reason
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            utl::error FLW 974 "$name of the list of swaps is not in the layout"
+        }
+        set current [[$inst getMaster] getName]
+        if {$current ne $old} {
+            utl::error FLW 975 "$name is $current in the layout, and the list swaps it from $old"
+        }
+        check_swap $name $old $new
+        if {![$inst swapMaster [[ord::get_db] findMaster $new]]} {
+            utl::error FLW 976 "$name could not be swapped to $new"
+        }
+        incr count
+    }
+    utl::info FLW 977 "$count Vt swaps applied"
+    file copy -force $::env(RESULTS_DIR)/$layout_in.sdc $::env(RESULTS_DIR)/5_5_eco_vt.sdc
+    write_db $::env(OBJECTS_DIR)/5_5_eco_vt_unchecked.odb
+    return
+}
+
+# CHOOSING STEPS
+# Fillers come out before the extraction, as in the repair rounds (EST-0104); nothing is written.
+remove_fillers
+set swaps {}
+if {$step eq "choose-shift"} {
+    set swaps [read_swaps]
+    foreach swap $swaps {
+        lassign $swap name old new reason
+        check_swap $name $old $new
+        replace_cell [get_cells $name] $new
+    }
+}
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(OBJECTS_DIR)/5_5_eco_vt_$step.spef
+write_spef $spef
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+}
+set ::clock_tree_built 1
+if {$step eq "choose-func"} {
+    set mode func
+    source $::env(TIMING_SDC)
+} else {
+    set mode shift
+    source $::env(PROJECT_ROOT)/constraints/shift.sdc
+}
+set_propagated_clock [all_clocks]
+
+proc slew_violators {corner} {
+    set file $::env(OBJECTS_DIR)/5_5_eco_vt_slew.rpt
+    report_check_types -max_slew -violators -scenes $corner -digits 1 -no_line_splits > $file
+    set pins {}
+    set handle [open $file]
+    while {[gets $handle line] >= 0} {
+        if {[string match "*(VIOLATED)" $line]} {
+            lappend pins [lindex [split [string trim $line]] 0]
+        }
+    }
+    close $handle
+    file delete $file
+    return $pins
+}
+
+proc figures {point} {
+    set lines {}
+    foreach corner $::env(CORNERS) {
+        set scene [sta::find_scene $corner]
+        foreach {side name} {max setup min hold} {
+            lappend lines [format "%-6s %-14s %-5s %-6s worst %8s ps  TNS %10s ps" $::mode $point $corner $name \
+                [sta::format_time [sta::worst_slack_scene $scene $side] 1] \
+                [sta::format_time [sta::total_negative_slack_scene_cmd $scene $side] 1]]
+        }
+        lappend lines [format "%-6s %-14s %-5s slew   pins over the limit %d" $::mode $point $corner [llength [slew_violators $corner]]]
+    }
+    puts [join $lines \n]
+    return $lines
+}
+
+# The cell's worst setup slack over its output pins, in ps (a large figure where no path is timed).
+proc setup_slack {inst} {
+    set worst 1e6
+    foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+proc swap {inst new reason} {
+    set name [get_full_name $inst]
+    set old [get_property [get_lib_cells -of_objects $inst] name]
+    check_swap $name $old $new
+    replace_cell $inst $new
+    lappend ::swaps [list $name $old $new $reason]
+}
+
+proc swap_to_fastest {inst reason} {
+    set parts [vt_parts [get_property [get_lib_cells -of_objects $inst] name]]
+    if {$parts eq "" || [lindex $parts 1] eq "SL"} {
+        return 0
+    }
+    set new [lindex $parts 0]_ASAP7_75t_SL
+    if {[get_lib_cells -quiet */$new] eq ""} {
+        return 0
+    }
+    swap $inst $new $reason
+    return 1
+}
+
+proc slower {inst} {
+    set parts [vt_parts [get_property [get_lib_cells -of_objects $inst] name]]
+    if {$parts eq ""} {
+        return ""
+    }
+    set next [dict get {SL R R L L {}} [lindex $parts 1]]
+    if {$next eq "" || [get_lib_cells -quiet */[lindex $parts 0]_ASAP7_75t_$next] eq ""} {
+        return ""
+    }
+    return [lindex $parts 0]_ASAP7_75t_$next
+}
+
+set func_slack {}
+if {$step eq "choose-shift"} {
+    set handle [open $slack_file]
+    while {[gets $handle line] >= 0} {
+        dict set func_slack [lindex $line 0] [lindex $line 1]
+    }
+    close $handle
+}
+
+set report_lines [figures "before swaps"]
+set swaps_in [llength $swaps]
+
+if {$step eq "choose-func"} {
+    # SWAPS FOR SETUP
+    # Every data-path cell of a failing endpoint's worst path, or of one within the margin, goes to
+    # SLVT, and the paths are read again, for a few passes. The clock path is left alone.
+    for {set pass 1} {$pass <= $::env(ECO_VT_PASSES)} {incr pass} {
+        set swapped 0
+        foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
+                              -slack_max $::env(ECO_VT_SETUP_MARGIN)] {
+            foreach pin [[$path_end path] pins] {
+                if {[get_property $pin is_register_clock]} break
+                set inst [get_cells -quiet -of_objects $pin]
+                if {$inst ne ""} {
+                    incr swapped [swap_to_fastest $inst setup]
+                }
+            }
+        }
+        lappend report_lines "setup pass $pass: $swapped cells swapped"
+        if {$swapped == 0} break
+    }
+
+    # SWAPS FOR SLEW
+    # A driver that misses the slew limit at one of its loads goes to SLVT.
+    set slew_swaps 0
+    set unread 0
+    foreach corner $::env(CORNERS) {
+        foreach name [slew_violators $corner] {
+            set pin [get_pins -quiet $name]
+            if {$pin eq ""} {
+                incr unread
+                continue
+            }
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net eq ""} continue
+            foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                incr slew_swaps [swap_to_fastest [get_cells -of_objects $driver] slew]
+            }
+        }
+    }
+    if {$unread > 0} {
+        utl::error FLW 972 "$unread slew report lines name no pin"
+    }
+    lappend report_lines "drivers swapped for slew: $slew_swaps"
+}
+
+# SWAPS FOR HOLD
+# On each path that misses hold by less than the margin, the driving cell with the most setup slack
+# goes to the next slower Vt, if its setup slack in this mode, and in the functional mode for the shift
+# step, is at least the guard. A slower cell delays every path through it, so no hold slack falls.
+# The endpoint's own cell is left alone, since a slower flop needs a longer hold.
+for {set pass 1} {$pass <= $::env(ECO_VT_PASSES)} {incr pass} {
+    set swapped 0
+    set unfixed 0
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
+                          -slack_max $::env(ECO_VT_HOLD_MARGIN)] {
+        set best ""
+        set best_slack -1e6
+        foreach pin [[$path_end path] pins] {
+            if {[get_property $pin is_register_clock]} break
+            if {[get_property $pin direction] ne "output"} continue
+            set inst [get_cells -quiet -of_objects $pin]
+            if {$inst eq "" || [slower $inst] eq ""} continue
+            set slack [setup_slack $inst]
+            if {$step eq "choose-shift"} {
+                set name [get_full_name $inst]
+                if {![dict exists $func_slack $name]} continue
+                set slack [expr {min($slack, [dict get $func_slack $name])}]
+            }
+            if {$slack >= $::env(ECO_VT_HOLD_SETUP_GUARD) && $slack > $best_slack} {
+                set best $inst
+                set best_slack $slack
+            }
+        }
+        if {$best eq ""} {
+            incr unfixed
+            continue
+        }
+        swap $best [slower $best] hold
+        incr swapped
+    }
+    lappend report_lines "$mode hold pass $pass: $swapped cells slowed, $unfixed paths with no cell to slow"
+    if {$swapped == 0} break
+}
+
+lappend report_lines {*}[figures "after swaps"]
+
+# LIST AND REPORT
+set handle [open $swap_file w]
+puts $handle "# Vt swaps on the routed layout, written by flow/eco_vt.tcl: instance, master, new master, reason"
+foreach swap $swaps {
+    puts $handle $swap
+}
+close $handle
+
+if {$step eq "choose-func"} {
+    set handle [open $slack_file w]
+    foreach inst [get_cells *] {
+        if {[slower $inst] ne ""} {
+            puts $handle [list [get_full_name $inst] [setup_slack $inst]]
+        }
+    }
+    close $handle
+}
+
+set handle [open $report_file [expr {$step eq "choose-func" ? "w" : "a"}]]
+if {$step eq "choose-func"} {
+    puts $handle "Vt swaps on the routed layout, timed on its extraction.\n"
+}
+puts $handle [join $report_lines \n]
+puts $handle "[expr {[llength $swaps] - $swaps_in}] swaps chosen in the $mode mode, [llength $swaps] in all"
+puts $handle [format "%s step %.1f min\n" $step [expr {([clock seconds] - $started) / 60.0}]]
+close $handle
