@@ -22,7 +22,7 @@ set swap_file $::env(OBJECTS_DIR)/5_5_eco_vt_swaps.txt
 set slack_file $::env(OBJECTS_DIR)/5_5_eco_vt_func_slack.txt
 set report_file $::env(REPORTS_DIR)/5_5_eco_vt.rpt
 
-# Vt of a master: L is the slowest, SL the fastest.
+# Vt of a master: R (regular) is the slowest, L (low) faster and SL (super-low) the fastest.
 proc vt_parts {master} {
     if {[regexp {^(.*)_ASAP7_75t_(L|R|SL)$} $master -> base vt]} {
         return [list $base $vt]
@@ -156,16 +156,25 @@ proc setup_slack {inst} {
     return $worst
 }
 
+# The cell's master, or nothing for a cell without timing (tap cells).
+proc master_of {inst} {
+    set lib_cell [get_lib_cells -quiet -of_objects $inst]
+    if {$lib_cell eq ""} {
+        return ""
+    }
+    return [get_property $lib_cell name]
+}
+
 proc swap {inst new reason} {
     set name [get_full_name $inst]
-    set old [get_property [get_lib_cells -of_objects $inst] name]
+    set old [master_of $inst]
     check_swap $name $old $new
     replace_cell $inst $new
     lappend ::swaps [list $name $old $new $reason]
 }
 
 proc swap_to_fastest {inst reason} {
-    set parts [vt_parts [get_property [get_lib_cells -of_objects $inst] name]]
+    set parts [vt_parts [master_of $inst]]
     if {$parts eq "" || [lindex $parts 1] eq "SL"} {
         return 0
     }
@@ -178,11 +187,11 @@ proc swap_to_fastest {inst reason} {
 }
 
 proc slower {inst} {
-    set parts [vt_parts [get_property [get_lib_cells -of_objects $inst] name]]
+    set parts [vt_parts [master_of $inst]]
     if {$parts eq ""} {
         return ""
     }
-    set next [dict get {SL R R L L {}} [lindex $parts 1]]
+    set next [dict get {SL L L R R {}} [lindex $parts 1]]
     if {$next eq "" || [get_lib_cells -quiet */[lindex $parts 0]_ASAP7_75t_$next] eq ""} {
         return ""
     }
@@ -196,6 +205,11 @@ if {$step eq "choose-shift"} {
         dict set func_slack [lindex $line 0] [lindex $line 1]
     }
     close $handle
+}
+
+proc note {line} {
+    puts $line
+    lappend ::report_lines $line
 }
 
 set report_lines [figures "before swaps"]
@@ -217,7 +231,7 @@ if {$step eq "choose-func"} {
                 }
             }
         }
-        lappend report_lines "setup pass $pass: $swapped cells swapped"
+        note "setup pass $pass: $swapped cells swapped"
         if {$swapped == 0} break
     }
 
@@ -242,7 +256,7 @@ if {$step eq "choose-func"} {
     if {$unread > 0} {
         utl::error FLW 972 "$unread slew report lines name no pin"
     }
-    lappend report_lines "drivers swapped for slew: $slew_swaps"
+    note "drivers swapped for slew: $slew_swaps"
 }
 
 # SWAPS FOR HOLD
@@ -280,7 +294,7 @@ for {set pass 1} {$pass <= $::env(ECO_VT_PASSES)} {incr pass} {
         swap $best [slower $best] hold
         incr swapped
     }
-    lappend report_lines "$mode hold pass $pass: $swapped cells slowed, $unfixed paths with no cell to slow"
+    note "$mode hold pass $pass: $swapped cells slowed, $unfixed paths with no cell to slow"
     if {$swapped == 0} break
 }
 
