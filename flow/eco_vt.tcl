@@ -35,10 +35,12 @@ proc read_swaps {} {
     set handle [open $::swap_file]
     while {[gets $handle line] >= 0} {
         if {[string match "#*" $line] || [string trim $line] eq ""} continue
-        if {[llength $line] != 4} {
+        # Fields are split at white space: database names carry backslashes, which a Tcl list would read.
+        set fields [regexp -all -inline {\S+} $line]
+        if {[llength $fields] != 4} {
             utl::error FLW 973 "Unparsed line in $::swap_file: $line"
         }
-        lappend swaps $line
+        lappend swaps $fields
     }
     close $handle
     return $swaps
@@ -92,7 +94,10 @@ if {$step eq "choose-shift"} {
     foreach swap $swaps {
         lassign $swap name old new reason
         check_swap $name $old $new
-        replace_cell [get_cells $name] $new
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || ![$inst swapMaster [[ord::get_db] findMaster $new]]} {
+            utl::error FLW 978 "$name of the list of swaps could not be swapped to $new"
+        }
     }
 }
 
@@ -165,8 +170,13 @@ proc master_of {inst} {
     return [get_property $lib_cell name]
 }
 
+# The database's name of a cell, as the list of swaps gives it (the timer's name leaves out the escapes).
+proc db_name {inst} {
+    return [[sta::sta_to_db_inst $inst] getName]
+}
+
 proc swap {inst new reason} {
-    set name [get_full_name $inst]
+    set name [db_name $inst]
     set old [master_of $inst]
     check_swap $name $old $new
     replace_cell $inst $new
@@ -198,11 +208,36 @@ proc slower {inst} {
     return [lindex $parts 0]_ASAP7_75t_$next
 }
 
+# The data-path cells of the worst path to each endpoint within the margin of failing, as a list per path
+# of cell and whether the path leaves the cell by an output pin. Everything is read before any swap,
+# since a swap rebuilds the timing graph's edges under the paths found (run F18, first try: an assertion
+# in the timer when a path was read after a swap).
+proc data_paths {delay margin} {
+    set paths {}
+    foreach path_end [find_timing_paths -path_delay $delay -group_path_count 5000 -endpoint_path_count 1 \
+                          -slack_max $margin] {
+        set cells {}
+        foreach pin [[$path_end path] pins] {
+            if {[get_property $pin is_register_clock]} break
+            set inst [get_cells -quiet -of_objects $pin]
+            if {$inst ne ""} {
+                lappend cells $inst [expr {[get_property $pin direction] eq "output"}]
+            }
+        }
+        lappend paths $cells
+    }
+    return $paths
+}
+
 set func_slack {}
 if {$step eq "choose-shift"} {
     set handle [open $slack_file]
     while {[gets $handle line] >= 0} {
-        dict set func_slack [lindex $line 0] [lindex $line 1]
+        set fields [regexp -all -inline {\S+} $line]
+        if {[llength $fields] != 2 || ![string is double [lindex $fields 1]]} {
+            utl::error FLW 979 "Unparsed line in $slack_file: $line"
+        }
+        dict set func_slack {*}$fields
     }
     close $handle
 }
@@ -221,15 +256,14 @@ if {$step eq "choose-func"} {
     # SLVT, and the paths are read again, for a few passes. The clock path is left alone.
     for {set pass 1} {$pass <= $::env(ECO_VT_PASSES)} {incr pass} {
         set swapped 0
-        foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
-                              -slack_max $::env(ECO_VT_SETUP_MARGIN)] {
-            foreach pin [[$path_end path] pins] {
-                if {[get_property $pin is_register_clock]} break
-                set inst [get_cells -quiet -of_objects $pin]
-                if {$inst ne ""} {
-                    incr swapped [swap_to_fastest $inst setup]
-                }
+        set names {}
+        foreach path [data_paths max $::env(ECO_VT_SETUP_MARGIN)] {
+            foreach {inst output} $path {
+                dict set names $inst 1
             }
+        }
+        foreach inst [dict keys $names] {
+            incr swapped [swap_to_fastest $inst setup]
         }
         note "setup pass $pass: $swapped cells swapped"
         if {$swapped == 0} break
@@ -267,18 +301,15 @@ if {$step eq "choose-func"} {
 for {set pass 1} {$pass <= $::env(ECO_VT_PASSES)} {incr pass} {
     set swapped 0
     set unfixed 0
-    foreach path_end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
-                          -slack_max $::env(ECO_VT_HOLD_MARGIN)] {
+    set chosen {}
+    foreach path [data_paths min $::env(ECO_VT_HOLD_MARGIN)] {
         set best ""
         set best_slack -1e6
-        foreach pin [[$path_end path] pins] {
-            if {[get_property $pin is_register_clock]} break
-            if {[get_property $pin direction] ne "output"} continue
-            set inst [get_cells -quiet -of_objects $pin]
-            if {$inst eq "" || [slower $inst] eq ""} continue
+        foreach {inst output} $path {
+            if {!$output || [slower $inst] eq ""} continue
             set slack [setup_slack $inst]
             if {$step eq "choose-shift"} {
-                set name [get_full_name $inst]
+                set name [db_name $inst]
                 if {![dict exists $func_slack $name]} continue
                 set slack [expr {min($slack, [dict get $func_slack $name])}]
             }
@@ -289,9 +320,12 @@ for {set pass 1} {$pass <= $::env(ECO_VT_PASSES)} {incr pass} {
         }
         if {$best eq ""} {
             incr unfixed
-            continue
+        } else {
+            dict set chosen $best 1
         }
-        swap $best [slower $best] hold
+    }
+    foreach inst [dict keys $chosen] {
+        swap $inst [slower $inst] hold
         incr swapped
     }
     note "$mode hold pass $pass: $swapped cells slowed, $unfixed paths with no cell to slow"
@@ -304,7 +338,7 @@ lappend report_lines {*}[figures "after swaps"]
 set handle [open $swap_file w]
 puts $handle "# Vt swaps on the routed layout, written by flow/eco_vt.tcl: instance, master, new master, reason"
 foreach swap $swaps {
-    puts $handle $swap
+    puts $handle [join $swap " "]
 }
 close $handle
 
@@ -312,7 +346,7 @@ if {$step eq "choose-func"} {
     set handle [open $slack_file w]
     foreach inst [get_cells *] {
         if {[slower $inst] ne ""} {
-            puts $handle [list [get_full_name $inst] [setup_slack $inst]]
+            puts $handle "[db_name $inst] [setup_slack $inst]"
         }
     }
     close $handle
