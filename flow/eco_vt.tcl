@@ -163,7 +163,8 @@ proc setup_slack {inst} {
 
 # The cell's master, or nothing for a cell without timing (tap cells).
 proc master_of {inst} {
-    set lib_cell [get_lib_cells -quiet -of_objects $inst]
+    # A macro's cell is found in each corner's library, so the first is read.
+    set lib_cell [lindex [get_lib_cells -quiet -of_objects $inst] 0]
     if {$lib_cell eq ""} {
         return ""
     }
@@ -179,7 +180,10 @@ proc swap {inst new reason} {
     set name [db_name $inst]
     set old [master_of $inst]
     check_swap $name $old $new
-    replace_cell $inst $new
+    # The swap is made in the database, which the timer follows. In one session of run F18, four hold
+    # swaps made with replace_cell were followed by a worst setup slack of -826.8 ps; the same swaps
+    # made in the database in another session left it at -5.2 ps.
+    [sta::sta_to_db_inst $inst] swapMaster [[ord::get_db] findMaster $new]
     lappend ::swaps [list $name $old $new $reason]
 }
 
@@ -291,6 +295,7 @@ if {$step eq "choose-func"} {
         utl::error FLW 972 "$unread slew report lines name no pin"
     }
     note "drivers swapped for slew: $slew_swaps"
+    lappend report_lines {*}[figures "setup swaps"]
 }
 
 # SWAPS FOR HOLD
