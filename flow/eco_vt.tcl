@@ -161,11 +161,11 @@ proc setup_slack {inst} {
     return $worst
 }
 
-# The cell's master, or nothing for a cell without timing (tap cells).
+# The cell's master, or nothing for a cell without timing (tap and edge cells, whose library cell reads NULL).
 proc master_of {inst} {
     # A macro's cell is found in each corner's library, so the first is read.
     set lib_cell [lindex [get_lib_cells -quiet -of_objects $inst] 0]
-    if {$lib_cell eq ""} {
+    if {$lib_cell eq "" || $lib_cell eq "NULL"} {
         return ""
     }
     return [get_property $lib_cell name]
