@@ -14,7 +14,14 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set step $::env(ECO_VT_STEP)
 set layout_in 5_4_eco_$::env(ECO_ROUNDS)
-load_design $layout_in.odb $layout_in.sdc
+# The shift step loads the shift-mode constraints alone: sourced over the functional ones that the
+# round's SDC holds, they stopped the timer with a segmentation fault (run F18, fourth try).
+if {$step eq "choose-shift"} {
+    file copy -force $::env(PROJECT_ROOT)/constraints/shift.sdc $::env(RESULTS_DIR)/5_5_eco_vt_shift.sdc
+    load_design $layout_in.odb 5_5_eco_vt_shift.sdc
+} else {
+    load_design $layout_in.odb $layout_in.sdc
+}
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set started [clock seconds]
