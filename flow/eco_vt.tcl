@@ -89,7 +89,7 @@ if {$step eq "apply"} {
     utl::info FLW 977 "$count Vt swaps applied"
     file copy -force $::env(RESULTS_DIR)/$layout_in.sdc $::env(RESULTS_DIR)/5_5_eco_vt.sdc
     write_db $::env(OBJECTS_DIR)/5_5_eco_vt_unchecked.odb
-    return
+    exit 0
 }
 
 # CHOOSING STEPS
