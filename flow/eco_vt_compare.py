@@ -42,7 +42,15 @@ def main():
             if len(fields) != 4:
                 print(f"FAIL: unparsed line in the list of swaps: {line.rstrip()}")
                 return 1
-            swaps[fields[0]] = (fields[1], fields[2])
+            # A cell may be swapped more than once (to SLVT for setup, then back for hold): the chain's
+            # first master and last one are what the layouts show.
+            name, old, new = fields[0], fields[1], fields[2]
+            if name in swaps:
+                if swaps[name][1] != old:
+                    print(f"FAIL: the list swaps {name} from {old}, after it swapped it to {swaps[name][1]}")
+                    return 1
+                old = swaps[name][0]
+            swaps[name] = (old, new)
 
     problems = []
     nets_before = {net.getName(): net for net in before.getNets()}
@@ -79,8 +87,9 @@ def main():
     if missing:
         problems.append(f"{len(missing)} listed instances are missing, among them {missing[:5]}")
 
+    changed = sum(1 for old, new in swaps.values() if old != new)
     print(f"nets compared: {len(nets_after)} ({special} special), instances compared: {len(insts_after)}, "
-          f"swaps listed: {len(swaps)}, swaps found: {swapped}")
+          f"cells in the list: {len(swaps)}, of which changed: {changed}, changes found: {swapped}")
     if problems:
         for problem in problems:
             print(f"FAIL: {problem}")
