@@ -12,8 +12,8 @@ estuary_hc,exceptions,8
 estuary_hc,hold_slack_ns,-0.001029
 estuary_hc,max_delays_ns,0.833
 estuary_hc,period_ns,0.833
-estuary_hc,power_mw,187.678
-estuary_hc,setup_slack_ns,-0.074769
+estuary_hc,power_mw,187.805
+estuary_hc,setup_slack_ns,-0.005156
 estuary_hc,synth_cells,82909
 estuary_hc,timed_endpoints,82622
 estuary_hc,wire_length_um,1.33265e+06

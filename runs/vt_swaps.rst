@@ -1,7 +1,7 @@
 Margins in the round and Vt swaps after it
 ==========================================
 
-Run F14's round of repair after routing left setup at -74.8 ps (128 endpoints), hold at -1.0 ps and 168 pins over the slew limit, most of it on nets that the round's own repair made and that were routed longer than its estimate. A second round that routes every net again moved the clock tree (run F15). These notes cover two attempts on F14's input: margins in the round itself (runs F16a and F16, both stopped), and a stage after the round that swaps threshold voltages only, so that no wire moves (run F17).
+Run F14's round of repair after routing left setup at -74.8 ps (128 endpoints), hold at -1.0 ps and 168 pins over the slew limit, most of it on nets that the round's own repair made and that were routed longer than its estimate. A second round that routes every net again moved the clock tree (run F15). These notes cover three attempts on F14's input: margins in the round itself (runs F16a and F16, both stopped), a stage after the round that swaps threshold voltages only, so that no wire moves (run F17), and that stage rebuilt so that it writes no extracted database (run F18).
 
 How long the round's new nets were routed
 -----------------------------------------
@@ -114,3 +114,101 @@ So the swaps took setup from -74.8 ps at 128 endpoints to -5.1 ps at 2, but the 
 The stage was taken out of the chain again (commit 934db12), so ``make`` rebuilds F14's layout, and F14 stays the best routed database and the source of ``runs/signoff.csv``, the hand-off views and the integration notes. F17's figures are not recorded with ``--record``.
 
 Next step: choose the swaps on an extracted copy and apply them, with ``dbInst`` master swaps only, to the database as the round wrote it, in a session that runs no extraction; then check that every wire is unchanged before the final report.
+
+Run F18: Vt swaps applied without extraction
+--------------------------------------------
+
+The stage was rebuilt in three steps and a check (commits 813529a to 7da97dd), all in ``flow/eco_vt.tcl`` and the Makefile rule for ``5_5_eco_vt.odb``:
+
+- ``choose-func`` loads the round's layout, extracts it and times it with the functional constraints. It swaps to SLVT every data-path cell of the worst path to each endpoint within 5 ps of failing (up to three passes), then the drivers of nets with a pin over the slew limit; then, on each path within 2 ps of missing hold, it moves the driving cell with the most setup slack to the next slower Vt, if that slack is at least 20 ps. It writes the list of swaps and each cell's setup slack, and no database.
+- ``choose-shift`` applies the list, extracts, and times the layout with the shift-mode constraints alone; it slows cells for shift-mode hold under the same guard, read in both modes, and adds them to the list.
+- ``apply`` reads the round's layout again, changes each listed master with ``dbInst::swapMaster`` (same base cell and footprint, or it stops), and writes the database without timing or extraction.
+- ``flow/eco_vt_compare.py`` then compares that database with the round's: every net's wire entry for entry, every instance's place, orientation and status, and every master against the list. The rule keeps the database only if the check passes.
+
+The check was seen to fail twice. On F17's database, with an empty list, it reported 103,918 nets with changed wires and 1,707 changed masters (F17's swaps and the fillers it placed again). On F18's first complete pass it failed on four flops that the list swapped to SLVT for setup and back to LVT for hold, which the first form compared from the last line alone; the compare now follows each cell from its first master to its last (commit 7da97dd).
+
+Four tries stopped before that, each on a fault in the stage and fixed in turn: paths read after a swap (an assertion in the timer, since a swap rebuilds the graph's edges; all paths are now read before any swap), cells without timing (edge and tap cells, whose library cell reads NULL), the shift-mode constraints sourced over the functional ones (a segmentation fault in the timer, as in run F15; the shift step now loads them alone), and a top-level ``return``. In one of them four hold swaps made with ``replace_cell`` were followed by a worst setup slack of -826.8 ps; made in the database, the same swaps left it at -5.2 ps, so every swap is now made in the database.
+
+F18 is a copy of F17's build (F14's round-1 layout, with the round's SDC as in F17) and a checkout at 7da97dd. The choosing steps and the apply step ran in the rule; the compare was then run by hand on the apply step's database after its fix, its content stamp made, and the database moved into place, so that make went on to the final report and ``make signoff SIGNOFF_RECORD=1``, with ``make handoff`` beside it. The stage's report:
+
+.. code-block:: text
+
+  func   before swaps   slow  setup  worst    -74.8 ps  TNS    -1605.9 ps
+  func   before swaps   slow  slew   pins over the limit 168
+  func   before swaps   fast  hold   worst     -1.0 ps  TNS       -1.0 ps
+  setup pass 1: 815 cells swapped
+  setup pass 2: 8 cells swapped
+  setup pass 3: 0 cells swapped
+  drivers swapped for slew: 26
+  func hold pass 1: 4 cells slowed, 16 paths with no cell to slow
+  func   after swaps    slow  setup  worst     -5.2 ps  TNS       -9.9 ps
+  func   after swaps    slow  slew   pins over the limit 164
+  func   after swaps    fast  hold   worst     -1.0 ps  TNS       -1.0 ps
+  shift  before swaps   fast  hold   worst      4.9 ps  TNS        0.0 ps
+  shift hold pass 1: 0 cells slowed, 0 paths with no cell to slow
+  choose-func step 3.1 min
+  choose-shift step 2.5 min
+
+  nets compared: 103956 (2 special), instances compared: 262669, cells in the list: 849, of which changed: 845, changes found: 845
+  PASS: the layout differs from the routed one only in the listed masters
+
+845 cells changed Vt: 845 from LVT to SLVT, and four that went to SLVT and back. No path within 2 ps of missing hold had a cell that could be slowed: the flow loads LVT and SLVT only, and the worst hold path (bank 5's ``claim_word[0]`` through one AOI21 into ``a_data[0]``) is LVT throughout, while the four cells that were slowed drive the SRAM data pins. The shift step read hold at +4.9 ps at the fast corner, where sign-off read -1.0 ps in shift mode on the functional path above; the difference was not traced.
+
+The final report, GDS and sign-off followed (``make handoff`` and the hand-off checks beside them, from F18's final database). The sign-off command's lines (paths shortened):
+
+.. code-block:: text
+
+  PASS  lvs          7 of 7 items passed
+  PASS  drc          3 of 3 items passed
+  OPEN  electrical   7 of 13 items passed
+        fail slew/func/SS: 164 pins over; worst _102985_/B1 0.8231 ns (at most 0.32), _104150_/A2 0.8228 ns (at most 0.32)
+  OPEN  slack        33 of 36 items passed
+        fail setup/func/SS: -0.005156 ns (at least 0), u_access.g_port[2].u_port.granted_slot[0]$_DFF_P_/QN to
+             u_access.g_bank[14].u_bank.a_data[5]$_DFF_P_/D; 2 of 39743 endpoints miss, by 0.009906 ns in all
+        fail hold/func/FF: -0.001029 ns (at least 0), u_access.g_bank[5].u_bank.claim_word[0]$_DFF_P_/QN to
+             u_access.g_bank[5].u_bank.a_data[0]$_DFF_P_/D; 3 of 39741 endpoints miss, by 0.001384 ns in all
+        fail hold/shift/FF: -0.001029 ns (at least 0), (the same path); 3 of 39741 endpoints miss, by 0.00172 ns in all
+  PASS  clocks       13 of 13 items passed
+  PASS  routing      5 of 5 items passed
+  SIGNOFF OPEN estuary_hc (not signed off): 25 passed; open: slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The own checks passed: clock report (``core_clk`` 345.4 ps, skew 47.7 ps; ``csr_clk`` 324.4 ps), cell shares (SLVT 8,937 cells, 8.83%; hold buffers 5.04%), the scan shift simulation, the four-state reset simulations on both netlists, and the floorplan check. The hand-off views, their check against the block (largest difference 0.53 ps) and its doctored cases, the pin order and the clock tables were built from F18.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - F14 (round 1)
+     - F17 (swaps, extracted database)
+     - F18 (swaps, database as routed)
+   * - setup, slow
+     - -74.8 ps, 128 endpoints, TNS -1.61 ns
+     - -5.1 ps, 2 endpoints
+     - -5.2 ps, 2 endpoints, TNS -9.9 ps
+   * - hold, fast
+     - -1.0 ps (1 func, 5 shift endpoints)
+     - -1.0 ps (3 func endpoints)
+     - -1.0 ps (3 func, 3 shift endpoints)
+   * - slew pins over 320 ps, slow
+     - 168 (worst 828.6 ps)
+     - 164
+     - 164 (worst 823.1 ps)
+   * - routing, DRC, LVS
+     - pass
+     - fail (20,443 corner-spacing violations, 29,856 markers, 119 wires missing)
+     - pass
+   * - SLVT share
+     - 8.00%
+     - 8.63%
+     - 8.83%
+   * - power on the workload, typical
+     - 187.7 mW
+     - not read
+     - 187.8 mW
+   * - verdict
+     - SIGNOFF OPEN (25 passed)
+     - SIGNOFF FAIL (22 passed)
+     - SIGNOFF OPEN (25 passed)
+
+F18 replaces F14 as the best layout and the source of ``runs/signoff.csv`` (written by ``--record``), the hand-off views and the integration notes. What is left is three endpoints of hold on an LVT path that no swap can slow, two endpoints of setup and 164 slew pins on nets that the round routed long: each needs a cell that changes the wires, which the installed router cannot route without moving the clock (run F15), or less crowding between the bank rows.
+
