@@ -154,6 +154,8 @@ export ECO_VT_PASSES           = 3
 export ECO_VT_SETUP_MARGIN     = 5
 export ECO_VT_HOLD_MARGIN      = 2
 export ECO_VT_HOLD_SETUP_GUARD = 20
+# Clock-path swaps take buffers that drive at most this many loads.
+export ECO_VT_CLOCK_FANOUT     = 2
 
 # FINAL
 # The fakeram macros have abstracts only, so the GDS leaves their cells empty.

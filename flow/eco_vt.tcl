@@ -344,6 +344,181 @@ for {set pass 1} {$pass <= $::env(ECO_VT_PASSES)} {incr pass} {
     if {$swapped == 0} break
 }
 
+# SWAPS ON THE CLOCK PATH
+# Where no data cell is left to swap, a local clock buffer goes to the next slower Vt: on the capture
+# side of a failing setup path, which delays the capture, or on the launch side of a failing hold path,
+# which delays the launch. Only buffers that drive at most ECO_VT_CLOCK_FANOUT loads are taken (the
+# balance buffers in front of a clock gate), and none above an SRAM's clock pin. A trial swap is kept only
+# if the path's slack grows, no clock pin below the buffer arrives later than the block's latest clock
+# arrival before the step (so the insertion and the skew cannot grow), every flop below it keeps the setup
+# guard on the paths that it launches and the hold margin on the paths that it captures, and the block's
+# worst setup and hold slack do not fall; otherwise it is swapped back. Run F18's worst hold path had
+# 35 ps between its launch and capture branches in one bank, and its data cells were LVT already.
+proc clock_input {inst} {
+    set master [master_of $inst]
+    if {[string match BUF* $master]} {
+        return [get_pins -of_objects $inst -filter "direction == input"]
+    }
+    return ""
+}
+
+proc gate_clock_input {inst} {
+    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+        if {[get_property $pin lib_pin_name] eq "CLK"} {
+            return $pin
+        }
+    }
+    return ""
+}
+
+proc net_loads {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+        return {}
+    }
+    return [get_pins -quiet -of_objects $net -filter "direction == input"]
+}
+
+# Local clock buffers above a register clock pin, nearest first.
+proc clock_chain {clock_pin} {
+    set chain {}
+    set pin $clock_pin
+    for {set depth 0} {$depth < 6} {incr depth} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} break
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} break
+        set inst [get_cells -of_objects $driver]
+        if {[string match ICG* [master_of $inst]]} {
+            set pin [gate_clock_input $inst]
+            if {$pin eq ""} break
+        } elseif {[string match BUF* [master_of $inst]] && [llength [net_loads $driver]] <= $::env(ECO_VT_CLOCK_FANOUT)} {
+            lappend chain $inst
+            set pin [clock_input $inst]
+        } else {
+            break
+        }
+    }
+    return $chain
+}
+
+# Register clock pins below a clock cell, or nothing if an SRAM's clock pin is among them.
+proc clock_sinks {inst} {
+    set sinks {}
+    set front [get_pins -of_objects $inst -filter "direction == output"]
+    while {[llength $front] > 0} {
+        set next {}
+        foreach pin $front {
+            foreach load [net_loads $pin] {
+                set cell [get_cells -of_objects $load]
+                if {[string match BUF* [master_of $cell]] || [string match ICG* [master_of $cell]]} {
+                    lappend next {*}[get_pins -of_objects $cell -filter "direction == output"]
+                } elseif {[get_property $load is_register_clock]} {
+                    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+                        return {}
+                    }
+                    lappend sinks $load
+                }
+            }
+        }
+        set front $next
+    }
+    return $sinks
+}
+
+proc pin_slack {pin side} {
+    set slack [get_property $pin slack_$side]
+    if {$slack eq "" || $slack eq "INF"} {
+        return 1e6
+    }
+    return $slack
+}
+
+# Whether the flops below a clock cell keep their guards.
+proc sinks_keep_guards {sinks latest} {
+    foreach clock_pin $sinks {
+        if {[get_property $clock_pin arrival_max_rise] > $latest} {
+            return 0
+        }
+        set flop [get_cells -of_objects $clock_pin]
+        foreach pin [get_pins -of_objects $flop] {
+            if {$pin eq $clock_pin} continue
+            if {[get_property $pin direction] eq "output"} {
+                if {[pin_slack $pin max] < $::env(ECO_VT_HOLD_SETUP_GUARD)} {
+                    return 0
+                }
+            } elseif {[pin_slack $pin min] < $::env(ECO_VT_HOLD_MARGIN)} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
+proc register_clock_pin {inst} {
+    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+        if {[get_property $pin is_register_clock]} {
+            return $pin
+        }
+    }
+    return ""
+}
+
+if {$step eq "choose-func"} {
+    set latest 0
+    foreach pin [sta::all_registers -clock_pins] {
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+    note [format "latest clock arrival at a register clock pin: %.1f ps" $latest]
+    # Each failing endpoint with its clock pin: the capture flop's for setup, the launch flop's for hold.
+    set targets {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+        set endpoint [lindex [[$path_end path] pins] 0]
+        set clock_pin [register_clock_pin [get_cells -of_objects $endpoint]]
+        if {$clock_pin ne ""} {
+            lappend targets max $endpoint $clock_pin
+        }
+    }
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+        set pins [[$path_end path] pins]
+        set endpoint [lindex $pins 0]
+        foreach pin $pins {
+            if {[get_property $pin is_register_clock]} {
+                lappend targets min $endpoint $pin
+                break
+            }
+        }
+    }
+    set kept 0
+    set tried 0
+    foreach {side endpoint clock_pin} $targets {
+        foreach inst [clock_chain $clock_pin] {
+            if {[pin_slack $endpoint $side] >= 0} break
+            set new [slower $inst]
+            if {$new eq ""} continue
+            set sinks [clock_sinks $inst]
+            if {[llength $sinks] == 0} continue
+            set old [master_of $inst]
+            set before [list [pin_slack $endpoint $side] [sta::worst_slack_cmd max] [sta::worst_slack_cmd min]]
+            set db_inst [sta::sta_to_db_inst $inst]
+            $db_inst swapMaster [[ord::get_db] findMaster $new]
+            incr tried
+            set after [list [pin_slack $endpoint $side] [sta::worst_slack_cmd max] [sta::worst_slack_cmd min]]
+            if {[lindex $after 0] > [lindex $before 0] && [lindex $after 1] >= [lindex $before 1]
+                    && [lindex $after 2] >= min([lindex $before 2], 0.0) && [sinks_keep_guards $sinks $latest]} {
+                lappend swaps [list [db_name $inst] $old $new clock-[expr {$side eq "max" ? "setup" : "hold"}]]
+                incr kept
+                note [format "clock swap %s %s -> %s for %s at %s: %.1f -> %.1f ps, %d flops below" [db_name $inst] \
+                    $old $new [expr {$side eq "max" ? "setup" : "hold"}] [get_full_name $endpoint] [lindex $before 0] \
+                    [lindex $after 0] [llength $sinks]]
+            } else {
+                $db_inst swapMaster [[ord::get_db] findMaster $old]
+            }
+        }
+    }
+    note "clock-path swaps: $tried tried, $kept kept"
+}
+
 lappend report_lines {*}[figures "after swaps"]
 
 # LIST AND REPORT
