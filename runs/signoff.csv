@@ -9,11 +9,11 @@ estuary_hc,core_area_um2,51253.1
 estuary_hc,die_area_um2,53346.4
 estuary_hc,excepted_endpoints,8
 estuary_hc,exceptions,8
-estuary_hc,hold_slack_ns,-0.001029
+estuary_hc,hold_slack_ns,-0.000605
 estuary_hc,max_delays_ns,0.833
 estuary_hc,period_ns,0.833
-estuary_hc,power_mw,187.805
-estuary_hc,setup_slack_ns,-0.005156
+estuary_hc,power_mw,187.797
+estuary_hc,setup_slack_ns,0.000875
 estuary_hc,synth_cells,82909
 estuary_hc,timed_endpoints,82622
 estuary_hc,wire_length_um,1.33265e+06

@@ -1,7 +1,7 @@
 Margins in the round and Vt swaps after it
 ==========================================
 
-Run F14's round of repair after routing left setup at -74.8 ps (128 endpoints), hold at -1.0 ps and 168 pins over the slew limit, most of it on nets that the round's own repair made and that were routed longer than its estimate. A second round that routes every net again moved the clock tree (run F15). These notes cover three attempts on F14's input: margins in the round itself (runs F16a and F16, both stopped), a stage after the round that swaps threshold voltages only, so that no wire moves (run F17), and that stage rebuilt so that it writes no extracted database (run F18).
+Run F14's round of repair after routing left setup at -74.8 ps (128 endpoints), hold at -1.0 ps and 168 pins over the slew limit, most of it on nets that the round's own repair made and that were routed longer than its estimate. A second round that routes every net again moved the clock tree (run F15). These notes cover four attempts on F14's input: margins in the round itself (runs F16a and F16, both stopped), a stage after the round that swaps threshold voltages only, so that no wire moves (run F17), that stage rebuilt so that it writes no extracted database (run F18), and the same stage with swaps on local clock buffers (run F19).
 
 How long the round's new nets were routed
 -----------------------------------------
@@ -152,7 +152,7 @@ F18 is a copy of F17's build (F14's round-1 layout, with the round's SDC as in F
   nets compared: 103956 (2 special), instances compared: 262669, cells in the list: 849, of which changed: 845, changes found: 845
   PASS: the layout differs from the routed one only in the listed masters
 
-845 cells changed Vt: 845 from LVT to SLVT, and four that went to SLVT and back. No path within 2 ps of missing hold had a cell that could be slowed: the flow loads LVT and SLVT only, and the worst hold path (bank 5's ``claim_word[0]`` through one AOI21 into ``a_data[0]``) is LVT throughout, while the four cells that were slowed drive the SRAM data pins. The shift step read hold at +4.9 ps at the fast corner, where sign-off read -1.0 ps in shift mode on the functional path above; the difference was not traced.
+845 cells changed Vt: 845 from LVT to SLVT, and four that went to SLVT and back. No path within 2 ps of missing hold had a cell that could be slowed: the flow loads LVT and SLVT only, and the worst hold path (bank 5's ``claim_word[0]`` through one AOI21 into ``a_data[0]``) is LVT throughout, while the four cells that were slowed drive the SRAM data pins. The shift step read hold at +4.9 ps at the fast corner, where sign-off read -1.0 ps in shift mode on the functional path above. A later trial timed F18's database with the shift-mode constraints in the same way (``report_checks -path_delay min -through`` the D pin of bank 5's ``a_data[0]``) and the timer found no path, so the step's timer drops the D pins' hold checks with ``scan_en`` held at 1, where sign-off keeps them; why was not traced.
 
 The final report, GDS and sign-off followed (``make handoff`` and the hand-off checks beside them, from F18's final database). The sign-off command's lines (paths shortened):
 
@@ -210,5 +210,86 @@ The own checks passed: clock report (``core_clk`` 345.4 ps, skew 47.7 ps; ``csr_
      - SIGNOFF FAIL (22 passed)
      - SIGNOFF OPEN (25 passed)
 
-F18 replaces F14 as the best layout and the source of ``runs/signoff.csv`` (written by ``--record``), the hand-off views and the integration notes. What is left is three endpoints of hold on an LVT path that no swap can slow, two endpoints of setup and 164 slew pins on nets that the round routed long: each needs a cell that changes the wires, which the installed router cannot route without moving the clock (run F15), or less crowding between the bank rows.
+F18 replaced F14 as the best layout and the source of ``runs/signoff.csv`` (written by ``--record``), the hand-off views and the integration notes, until F19 below. What is left is three endpoints of hold on an LVT path that no swap can slow, two endpoints of setup and 164 slew pins on nets that the round routed long: each needs a cell that changes the wires, which the installed router cannot route without moving the clock (run F15), or less crowding between the bank rows.
 
+
+Run F19: swaps on local clock buffers
+-------------------------------------
+
+F18 left two setup endpoints whose data cells were all SLVT, and three hold endpoints whose data cells were all LVT. Both sit on the bank's SRAM input registers (``a_data``), and both come from the clock: in bank 5 the launching ``claim_word`` flops and the capturing ``a_data`` flops hang from different quadrants of the tree, and at the fast corner the capture clock arrived 35 ps after the launch clock (203.7 against 238.7 ps in F18's sign-off report), against a data path of 39.4 ps. A trial in one session on F18's database (extraction, functional constraints, swaps in the database) measured what one Vt step on the balance buffers in front of a clock gate does:
+
+.. code-block:: text
+
+  BEFORE WNS -5.16 WHS -1.03
+  BEFORE bank14 a_data: worst hold D 10.778878, worst setup D -5.155543, worst setup from Q 434.201508, latest clk 330.528137
+  AFTER-clock_balance_0_239 WNS -2.06 WHS -1.03
+  AFTER-clock_balance_1_128 WNS 0.87 WHS -1.03
+  AFTER-clock_balance_1_128 bank14 a_data: worst hold D 8.646194, worst setup D 0.874967, worst setup from Q 427.003357, latest clk 337.723297
+  AFTER-bank5-launch WNS 0.87 WHS 0.20
+
+The stage now does this by rule, after the data-cell swaps in the functional step (commit 4d6a678): for each failing setup endpoint it walks up from the capture flop's clock pin, and for each failing hold path up from the launch flop's, through clock gates, taking each buffer that drives at most two loads (``ECO_VT_CLOCK_FANOUT``) and has a slower Vt. A trial swap is kept only if the endpoint's slack grows, no clock pin below the buffer then arrives later than the block's latest register clock arrival before the step (345.4 ps, so neither the insertion nor the skew can grow), every flop below keeps 20 ps of setup slack on the paths that it launches and 2 ps of hold slack on those that it captures, the block's worst setup slack does not fall and its worst hold slack does not fall below the lower of its old value and zero; otherwise the buffer is swapped back. No buffer above an SRAM clock pin is taken.
+
+F19 ran in F18's build and checkout, moved to 4d6a678: make restarted at the Vt-swap stage and went through the final report and ``make signoff SIGNOFF_RECORD=1``, with ``make handoff`` beside it. The stage chose the same three buffers as the trial:
+
+.. code-block:: text
+
+  latest clock arrival at a register clock pin: 345.4 ps
+  clock swap clock_balance_0_239 BUFx12_ASAP7_75t_SL -> BUFx12_ASAP7_75t_L for setup at u_access.g_bank[14].u_bank.a_data[5]$_DFF_P_/D: -5.2 -> -2.1 ps, 39 flops below
+  clock swap clock_balance_1_128 BUFx12_ASAP7_75t_SL -> BUFx12_ASAP7_75t_L for setup at u_access.g_bank[14].u_bank.a_data[5]$_DFF_P_/D: -2.1 -> 0.9 ps, 39 flops below
+  clock swap clock_balance_1_142 BUFx12_ASAP7_75t_SL -> BUFx12_ASAP7_75t_L for hold at u_access.g_bank[5].u_bank.a_data[0]$_DFF_P_/D: -1.0 -> 0.2 ps, 32 flops below
+  clock-path swaps: 3 tried, 3 kept
+  func   after swaps    slow  setup  worst      0.9 ps  TNS        0.0 ps
+  func   after swaps    fast  hold   worst      0.2 ps  TNS        0.0 ps
+  func   after swaps    slow  slew   pins over the limit 164
+  choose-func step 5.0 min
+
+  nets compared: 103956 (2 special), instances compared: 262669, cells in the list: 852, of which changed: 848, changes found: 848
+  PASS: the layout differs from the routed one only in the listed masters
+
+The sign-off command's lines (paths shortened):
+
+.. code-block:: text
+
+  PASS  lvs          7 of 7 items passed
+  PASS  drc          3 of 3 items passed
+  OPEN  electrical   7 of 13 items passed
+        fail slew/func/SS: 164 pins over; worst _102985_/B1 0.8231 ns (at most 0.32), _104150_/A2 0.8228 ns (at most 0.32)
+  OPEN  slack        34 of 36 items passed
+        fail hold/func/FF: -0.000605 ns (at least 0), thr_req_wdata[14] to u_access.g_port[0].u_port.g_entry[1].wdata_q[14]$_DFF_P_/D;
+             2 of 39741 endpoints miss, by 0.001157 ns in all
+        fail hold/shift/FF: -0.000217 ns (at least 0), thr_req_wdata[14] to u_access.g_port[0].u_port.g_entry[1].wdata_q[14]$_DFF_P_/D;
+             2 of 39741 endpoints miss, by 0.000381 ns in all
+  PASS  clocks       13 of 13 items passed
+  PASS  routing      5 of 5 items passed
+  SIGNOFF OPEN estuary_hc (not signed off): 25 passed; open: slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Setup passes: the recorded worst setup slack is +0.875 ps, the stage's +0.9 ps. The clock checks pass with the same figures as F18 (port-register skew 17.3 ps, clock slew 58.7 ps at the typical corner), and the project's clock report reads the same insertion and skew (``core_clk`` latest 345.4 ps, skew 47.7 ps), since the three slowed buffers feed flops that arrive well before the latest. The own checks passed (SLVT 8,934 cells, 8.83%; hold buffers 5.04%; both simulations; floorplan), and the hand-off views, their check and the generated tables were built from F19.
+
+The two bank paths are mended, but two thread-port inputs now miss hold at the fast corner, by 0.6 ps in func mode and 0.2 ps in shift mode (F14's shift mode had missed on the same inputs by up to 0.9 ps). Their path is the port's input buffer and four hold buffers, all LVT ``BUFx2``, from an input delay of zero at the register whose clock arrives nearest the mean, into a flop whose clock comes through two SLVT balance buffers, so neither side has a slower or faster Vt to give. The stage read the block's worst hold at +0.2 ps because it times on the constraints as read before its swaps; sign-off reads them on the final layout, and the slowed buffers moved the mean clock arrival and with it the choice of the reference register (bank 3's ``data_q[24]`` in F19, bank 14's ``a_data[62]`` in F14). Reading the constraints again after the clock swaps would have shown the miss, not mended it: a hold buffer on those inputs needs a repair round that routes again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - F18 (data-cell swaps)
+     - F19 (and three clock buffers)
+   * - setup, slow
+     - -5.2 ps, 2 endpoints, TNS -9.9 ps
+     - +0.9 ps, met
+   * - hold, fast
+     - -1.0 ps (3 func, 3 shift endpoints), bank 5's SRAM input register
+     - -0.6 ps func, -0.2 ps shift (2 endpoints each), thread-port inputs
+   * - slew pins over 320 ps, slow
+     - 164
+     - 164
+   * - clock report, core_clk
+     - 345.4 ps, skew 47.7 ps
+     - 345.4 ps, skew 47.7 ps
+   * - SLVT share
+     - 8.83% (8,937 cells)
+     - 8.83% (8,934 cells)
+   * - verdict
+     - SIGNOFF OPEN (25 passed)
+     - SIGNOFF OPEN (25 passed)
+
+F19 replaces F18 as the best layout and the source of ``runs/signoff.csv``, the hand-off views and the integration notes.
