@@ -265,7 +265,7 @@ The sign-off command's lines (paths shortened):
 
 Setup passes: the recorded worst setup slack is +0.875 ps, the stage's +0.9 ps. The clock checks pass with the same figures as F18 (port-register skew 17.3 ps, clock slew 58.7 ps at the typical corner), and the project's clock report reads the same insertion and skew (``core_clk`` latest 345.4 ps, skew 47.7 ps), since the three slowed buffers feed flops that arrive well before the latest. The own checks passed (SLVT 8,934 cells, 8.83%; hold buffers 5.04%; both simulations; floorplan), and the hand-off views, their check and the generated tables were built from F19.
 
-The two bank paths are mended, but two thread-port inputs now miss hold at the fast corner, by 0.6 ps in func mode and 0.2 ps in shift mode (F14's shift mode had missed on the same inputs by up to 0.9 ps). Their path is the port's input buffer and four hold buffers, all LVT ``BUFx2``, from an input delay of zero at the register whose clock arrives nearest the mean, into a flop whose clock comes through two SLVT balance buffers, so neither side has a slower or faster Vt to give. The stage read the block's worst hold at +0.2 ps, sign-off -0.6 ps. Sign-off referred those inputs to bank 3's ``data_q[24]`` in F19 (bank 14's ``a_data[62]`` in F14), the register that it found nearest the mean clock arrival. A trial of the stage's functional step that read the constraints again after the clock swaps still read +0.2 ps, so the swaps' shift of the mean does not explain the difference alone; sign-off times each corner in a session of its own and the stage both corners in one, which may pick another reference register, but that was not traced. Either way no swap can mend these paths: a hold buffer on those inputs needs a repair round that routes again.
+The two bank paths are mended, but two thread-port inputs now miss hold at the fast corner, by 0.6 ps in func mode and 0.2 ps in shift mode (F14's shift mode had missed on the same inputs by up to 0.9 ps). Their path is the port's input buffer and four hold buffers, all LVT ``BUFx2``, from an input delay of zero at the register whose clock arrives nearest the mean, into a flop whose clock comes through two SLVT balance buffers, so neither side has a slower or faster Vt to give. The stage read the block's worst hold at +0.2 ps, sign-off -0.6 ps. Sign-off referred those inputs to bank 3's ``data_q[24]`` in F19 (bank 14's ``a_data[62]`` in F14), the register that it found nearest the mean clock arrival. A trial of the stage's functional step that read the constraints again after the clock swaps still read +0.2 ps. A second trial on F19's database printed the register that the stage's timer chose, with both corners loaded: ``u_wb.credit_window_q[13][3]``, whose clock arrives at 206.9 ps at the fast corner, where sign-off's fast-corner session chose bank 3's ``data_q[24]`` at 205.9 ps; on ``thr_req_wdata[14]`` the stage read +0.3 ps against sign-off's -0.6 ps. So the stage refers the port delays to a register about 1 ps later than sign-off does at the fast corner, because it weighs both corners in one session; the repair rounds time the same way. Either way no swap can mend these paths: a hold buffer on those inputs needs a repair round that routes again.
 
 .. list-table::
    :header-rows: 1
