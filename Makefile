@@ -166,12 +166,14 @@ route: $(RESULTS)/5_route.odb
 # ECO AFTER ROUTING
 # Slew, capacitance, setup and hold are repaired on extracted parasitics, the changed cells legalized and
 # the block routed again along the unchanged nets' guides. Each round is a stage of its own, which reads
-# the previous round's layout, so that a further round starts from the last one. Vt swaps follow on the
-# layout of round ECO_ROUNDS, and the final report takes theirs. The detailed router's result depends on its thread count, so each round
+# the previous round's layout, so that a further round starts from the last one. The first round routes
+# every net again; the second holds the clock nets as fixed shapes, with their wires as the first round
+# left them, and routes every data net again. Vt swaps follow on the layout of round ECO_ROUNDS, and the
+# final report takes theirs. The detailed router's result depends on its thread count, so each round
 # keeps 14 threads, as the flow's routing does. Setup repair works the total slack of the worst 10% of
 # the failing endpoints, as after global routing.
 .PHONY: eco
-ECO_ROUNDS          := 1
+ECO_ROUNDS          := 2
 ECO_CORES           := 14
 ECO_TNS_END_PERCENT := 10
 ECO_INPUTS = $(SECTIONS)/eco.mk $(call hashed,flow/eco.tcl) $(call hashed,flow/flow.sdc) \
@@ -183,8 +185,24 @@ $(RESULTS)/5_4_eco_$(1).odb: $(2) $(ECO_INPUTS)
 	    RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(1) run
 endef
 $(eval $(call eco_round,1,$(RESULTS)/5_route.odb))
-$(eval $(call eco_round,2,$(RESULTS)/5_4_eco_1.odb))
-$(eval $(call eco_round,3,$(RESULTS)/5_4_eco_2.odb))
+
+# The second round extracts round 1's layout in a step that writes only the SPEF, since the extraction
+# rewrites the wires of the database that it reads, then repairs on it in a session that reads the layout
+# as written. Its database is kept only if a compare finds every clock net's wire and every unlisted cell
+# as round 1 left them.
+ECO_HELD_OBJECTS := $(FLOW_WORK)/objects/asap7/estuary_hc/$(FLOW_VARIANT)
+ECO_HELD_REPORTS := $(FLOW_WORK)/reports/asap7/estuary_hc/$(FLOW_VARIANT)
+$(RESULTS)/5_4_eco_2.odb: $(RESULTS)/5_4_eco_1.odb $(ECO_INPUTS) $(call hashed,flow/eco_clock_held.tcl flow/eco_held_compare.py)
+	rm -f $(ECO_HELD_OBJECTS)/5_4_eco_2_unchecked.odb $(ECO_HELD_OBJECTS)/5_4_eco_2_changes.txt
+	for step in extract round; do \
+	    $(ORFS) NUM_CORES=$(ECO_CORES) TNS_END_PERCENT=$(ECO_TNS_END_PERCENT) ECO_ROUND=2 ECO_ROUND_STEP=$$step \
+	        RUN_SCRIPT=$(CURDIR)/flow/eco_clock_held.tcl RUN_LOG_NAME_STEM=5_4_eco_2_$$step run || exit 1; \
+	done
+	ECO_HELD_BEFORE=$< ECO_HELD_AFTER=$(ECO_HELD_OBJECTS)/5_4_eco_2_unchecked.odb \
+	    ECO_HELD_CHANGES=$(ECO_HELD_OBJECTS)/5_4_eco_2_changes.txt \
+	    openroad -python -exit flow/eco_held_compare.py > $(ECO_HELD_REPORTS)/5_4_eco_2_compare.txt 2>&1; \
+	    status=$$?; cat $(ECO_HELD_REPORTS)/5_4_eco_2_compare.txt; exit $$status
+	mv $(ECO_HELD_OBJECTS)/5_4_eco_2_unchecked.odb $@
 
 # VT SWAPS
 # The Vt swaps keep every cell's footprint and pins, so they leave every wire as routed. Two steps choose
