@@ -169,11 +169,13 @@ route: $(RESULTS)/5_route.odb
 # the previous round's layout, so that a further round starts from the last one. The first round routes
 # every net again; the second holds the clock nets as fixed shapes, with their wires as the first round
 # left them, and routes every data net again. Vt swaps follow on the layout of round ECO_ROUNDS, and the
-# final report takes theirs. The detailed router's result depends on its thread count, so each round
-# keeps 14 threads, as the flow's routing does. Setup repair works the total slack of the worst 10% of
-# the failing endpoints, as after global routing.
+# final report takes theirs. The chain runs one round: the second round's detailed route had not
+# converged when its first run (F20) was stopped, and ``make signoff ECO_ROUNDS=2`` runs it. The detailed
+# router's result depends on its thread count, so each round keeps 14 threads, as the flow's routing
+# does. Setup repair works the total slack of the worst 10% of the failing endpoints, as after global
+# routing.
 .PHONY: eco
-ECO_ROUNDS          := 2
+ECO_ROUNDS          := 1
 ECO_CORES           := 14
 ECO_TNS_END_PERCENT := 10
 ECO_INPUTS = $(SECTIONS)/eco.mk $(call hashed,flow/eco.tcl) $(call hashed,flow/flow.sdc) \

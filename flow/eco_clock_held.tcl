@@ -232,6 +232,113 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus [dict get $status $name]
     }
 }
+
+# CLEAR OF THE CLOCK WIRES
+# A changed cell with a signal pin under or beside a clock wire on M1 or M2 can leave the router no way to
+# that pin, since the held clock wire cannot move: in run F20, 10 of the 278 changed cells had a pin within
+# 40 nm of one, and the detailed route's late passes took about six minutes each in a few clips. Such a
+# cell gets a placement blockage over its site and is placed again, with every other cell locked, until no
+# changed cell's pin comes within 40 nm of a clock wire; the blockages are then removed.
+set clearance 40
+set clock_boxes {}
+proc clock_box_bins {x_min y_min x_max y_max} {
+    set bins {}
+    for {set x [expr {$x_min / 1000}]} {$x <= $x_max / 1000} {incr x} {
+        for {set y [expr {$y_min / 1000}]} {$y <= $y_max / 1000} {incr y} {
+            lappend bins $x,$y
+        }
+    }
+    return $bins
+}
+foreach name [dict keys $clock_net_names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    set itr [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $itr begin [$net getWire]
+    while {[$itr getNextPath $path]} {
+        while {[$itr getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                set layer [[$via getBottomLayer] getName]
+            } else {
+                set layer [[$shape getTechLayer] getName]
+            }
+            if {$layer ni {M1 M2}} continue
+            set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            foreach key [clock_box_bins {*}$box] {
+                dict lappend clock_boxes $key $box
+            }
+        }
+    }
+    rename $itr ""
+    rename $path ""
+    rename $path_shape ""
+}
+proc near_clock {inst} {
+    global clock_boxes clearance
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set pin [$iterm getBBox]
+        set x_min [expr {[$pin xMin] - $clearance}]
+        set y_min [expr {[$pin yMin] - $clearance}]
+        set x_max [expr {[$pin xMax] + $clearance}]
+        set y_max [expr {[$pin yMax] + $clearance}]
+        foreach key [clock_box_bins $x_min $y_min $x_max $y_max] {
+            if {![dict exists $clock_boxes $key]} continue
+            foreach box [dict get $clock_boxes $key] {
+                lassign $box bx_min by_min bx_max by_max
+                if {$x_min < $bx_max && $bx_min < $x_max && $y_min < $by_max && $by_min < $y_max} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+set blockages {}
+set moved_clear {}
+for {set pass 1} {$pass <= 10} {incr pass} {
+    set near {}
+    foreach name $changed_cells {
+        if {[near_clock [$block findInst $name]]} {
+            lappend near $name
+        }
+    }
+    utl::info FLW 978 "Round $round, clock clearance pass $pass: [llength $near] changed cells with a pin near a clock wire"
+    if {[llength $near] == 0} break
+    foreach name $near {
+        set box [[$block findInst $name] getBBox]
+        lappend blockages [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        dict set moved_clear $name 1
+    }
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $near [$inst getName]] < 0} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $status $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus [dict get $status $name]
+        } elseif {![dict exists $status $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
+if {[llength $near] > 0} {
+    utl::error FLW 979 "[llength $near] changed cells still have a pin near a clock wire, among them [lrange $near 0 9]"
+}
+foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+}
+lappend summary [format "round %d: %d changed cells placed again clear of the clock wires" $round [dict size $moved_clear]]
 check_placement -verbose
 lap "placement"
 
