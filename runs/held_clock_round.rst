@@ -1,0 +1,74 @@
+A second round with the clock nets held
+=======================================
+
+Run F19 left two classes that no Vt swap can mend: hold at two thread-port inputs (-0.6 ps in func mode, -0.2 ps in shift mode), whose paths are LVT hold buffers that need more delay, and 164 pins over the slew limit on 13 nets routed two to four times their pins' extent, which need buffers. Both change wires. A second round that routes every net again mended the slew (run F15: 9 pins) but moved the clock tree 8.5 ps later on average and failed the clock limits, and a round that kept the clock nets' regular wires did not work, since the installed router does not take a kept wire as joined to its pins (trial X3). These notes cover four trials that held every unchanged net and routed only what changed (H1 to H3, with G0 on the global router), and the round that holds only the clock nets, as fixed special shapes, and routes every data net again (run F20).
+
+Holding nets as special shapes
+------------------------------
+
+A held net's wire is read shape by shape (``odb::dbWirePathItr``), each segment and via is made a box of the net's special wiring (``odb::dbSWire_create``, ``odb::dbSBox_create``), the net is marked special, and its wire is taken off the net (``dbWire detach``) and kept. The routers do not route special nets and take their boxes as fixed. After the detailed route the boxes are destroyed, the net is made a signal net again, and the kept wire is put back on it (``dbWire attach``), so that its entries are the ones that it had. The net's guides are kept and put back the same way.
+
+Trials H1 to H3: holding every unchanged net
+--------------------------------------------
+
+The trials ran a patch stage on F19's database (the Vt-swap stage's layout) in folders of their own, on 6 to 8 threads, with sign-off's extraction of F19 (the command writes one SPEF for all corners) in place of a new one. The repair was the first round's: slew with the 20 ps margin and the estimate scaled by 2 and 3, then hold to 3 ps. It added 186 buffers for slew (77, 88 and 21 in the three passes) and 26 hold buffers, 212 cells in all, and read no slew miss and hold at +3.0 ps on its estimate. Legalising moved no cell more than 12.2 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - what was routed
+     - global route
+     - detailed route
+   * - H1
+     - the 415 nets that the repair changed; 103,715 nets held (2,573,292 boxes)
+     - 415 nets, 18,322 um; M2 offered 1,038,335 tracks, as many as with no wire in the block
+     - 9,875 violations after the first pass, 1,135 after the 17th, 1,091 after the 25th and 3,646 after the 26th; stopped
+   * - H2
+     - the changed nets and every data net with a box on M1 to M3 within 0.3 um of a changed net's pin, on a 1 um grid (28,937 nets); then, exact to 0.1 um on M1 and M2, 7,773 nets
+     - the first form was stopped in the global route; the second routed 7,773 nets, 267,327 um
+     - 43,039 violations at 60% of the first pass; stopped
+   * - H3
+     - the changed nets and every data net with a box on M1 or M2 within 0.1 um of a pin of a new or moved cell (1,958 nets; 102,172 held)
+     - with the held wires on their nets (G0 below): 1,958 nets, 129,003 um; M2 offered 606,072 tracks
+     - 18,636 violations after the first pass, 9,776 at 80% of the second; stopped
+
+Trial G0 ran the global router alone on F19's database with all but 519 nets held, once with the held wires left on their nets and once with them taken off. With the wires on, M2 offered 579,929 tracks; with them off, 1,038,335, the figure of a block without wires. So the global router counts a special net's boxes against the tracks only while the net still has its wire, and in H1 and H2 it routed the changed nets as if the block were empty. H3 kept the wires on for the global route and took them off for the detailed one.
+
+In all three the detailed router's markers were spread over M2 to M7 (H3's first pass: 2,442 shorts on M2, 1,118 on M3, 982 on M6, and 3,876 end-of-line keep-outs on M2), not gathered at the new cells. With 98% of the wires fixed the router can only move the few that it routes, so it does not converge in this block, where M2 and M3 are 42% used. Holding every unchanged net was dropped.
+
+The round that holds only the clock
+-----------------------------------
+
+``flow/eco_clock_held.tcl`` is the second round of the repair after routing (``ECO_ROUNDS`` is now 2). A first step extracts round 1's layout and writes only the SPEF, since the extraction rewrites the wires of the database that it reads (run F17). A second step reads round 1's layout as written, reads that SPEF for both corners, and repairs as round 1 does: slew with the scaled estimates, setup, and hold to ``ECO_HOLD_MARGIN`` (5 ps). It places the changed cells with every other cell locked, as round 1 does. Then it holds the 2,149 clock nets as above, destroys every data net's wire, runs one global route with the clock wires on their nets (so that they count against the tracks), puts back the guides of every data net that the repair left alone, takes the clock wires off, and routes the block. The clock wires then go back on their nets, fill is placed, and the step writes the database and a list of the cells and nets that it changed or routed again.
+
+``flow/eco_held_compare.py`` then compares that database with round 1's. Every net that the list does not name (the clock nets) must keep its wire entry for entry and its special flag, every cell that it does not name its master, place, orientation and status, and every listed net with two pins or more must have a wire. Only then does the Makefile rule keep the database. The compare was seen to fail twice with an empty list: on F19's Vt-swap database against round 1's (848 changed masters), and on round 1's database against the flow's routed layout (1,501 nets and cells in one database only, 61,954 nets with changed wires, 173 changed cells). It passed on round 1's database against itself.
+
+Run F20
+-------
+
+F20 is a copy of F19's build (``cp -a``, so round 1 and every stage before it stood as F14 left them) and a fresh checkout at b311f50, through ``make signoff SIGNOFF_RECORD=1 SIGNOFF_CORES=14`` with two rounds; make started at round 2. Round 2 read round 1's extraction, as F14's sign-off had (setup -74.8 ps at 128 endpoints, hold -1.0 ps, 168 slew pins at the slow corner), and repaired:
+
+.. code-block:: text
+
+   after round 1          slow  setup  worst    -74.8 ps  TNS    -1605.9 ps  failing   128
+   after round 1          slow  slew   pins over the limit   168  worst 828.6 ps
+   after round 1          fast  hold   worst     -1.0 ps  TNS       -1.0 ps  failing     1
+   slew repair            181 nets, 81 buffers; 103 nets, 90 buffers; 21 nets, 21 buffers (estimate x1, x2, x3)
+   hold repair            95 endpoints, 75 hold buffers
+   repaired, estimated    slow  setup  worst      0.2 ps  TNS        0.0 ps  failing     0
+   repaired, estimated    slow  slew   pins over the limit     0
+   repaired, estimated    fast  hold   worst      5.0 ps  TNS        0.0 ps  failing     0
+   Round 2: 278 cells changed, 170 Vt-only changes kept in place, 102079 data nets to route (101769 wires removed),
+            2149 clock nets held as 152708 fixed shapes
+
+The global route, with the clock wires counted, ran 16 extra iterations, as the flow's first global route had, and ended with no overflow (M2 42% used, M6 42%). The detailed route's first passes went as round 1's had (62,619, 21,847 and 19,585 violations, against 61,952, 19,156 and 17,285), but it then fell slowly (4,023, 2,033, 1,277, 1,002, 790, 558, 456, 325, 240, 202, 183, 176 and 159 after the sixteenth pass), and from the tenth pass on each pass took five to six and a half minutes, nearly all on one thread (cpu 7:29 for 6:27 elapsed in pass 13), in a few clips; F13's routed block took seconds a pass that late. A trial of round 2's repair and placement on the same inputs (D1) then read the changed cells' pins against the clock wires: 10 of the 278 changed cells, eight of them hold or slew buffers, had a signal pin within 40 nm of a clock wire on M2 (clock taps, port entries' gated clocks, banks' split clocks). Where a data net was routed with the clock, as in round 1, the two share the tracks; with the clock held, such a pin may have no way in that the router can find.
+
+F20 was stopped in its seventeenth pass, with 159 violations: at six minutes a pass its remaining passes would have taken hours, and the cause below had been found. It wrote no database, so it has no sign-off figures.
+
+The fix went into the round (commit 458a7e5): after the changed cells are placed, any changed cell with a signal pin within 40 nm of a clock wire on M1 or M2 gets a placement blockage over its site and is placed again, with every other cell locked, until none is left; the blockages are then removed. On the same inputs (trial D2) this took three passes: 10 cells, then 3, then none. Run F22 is F20's build and checkout moved to 458a7e5, through ``make signoff ECO_ROUNDS=2 SIGNOFF_RECORD=1 SIGNOFF_CORES=14`` from round 2 on.
+
+Run F22
+-------
+
+F22 had not ended its round when this section was written; its figures are added here when it does.
