@@ -483,6 +483,15 @@ Each row is one flow run of ``estuary_hc`` at the slow corner (SS, 0.63 V, 100 C
      - 0
      - 159 router violations after 16 passes; no database written
      - not read
+   * - F22
+     - 458a7e5 (F14's round 1)
+     - round 2 with the clock nets held and the changed cells placed clear of the clock wires, stopped in the detailed route
+     - +0.2 (estimate after repair)
+     - 0.0 (estimate)
+     - +5.0 (estimate)
+     - 0
+     - 150 router violations after 13 passes; no database written
+     - not read
    * - F21
      - 5af9ec3 (clean checkout)
      - detailed route, stopped
@@ -515,7 +524,7 @@ X1 is a trial of the repair after routing on F13's layout, and F14a and F14 copi
 
 F16a and F16 are copies of F14's build with a fresh checkout, through round 1 of the repair after routing with margins, both stopped; F16a is read on its estimate after repair, F16 on its estimate and its router log. F17 is F16's checkout on F14's round-1 layout through the Vt swaps and ``make signoff SIGNOFF_RECORD=1``, read as F2. F18 is a copy of F17's build with a fresh checkout at 7da97dd, through the rebuilt Vt-swap stage, ``make signoff SIGNOFF_RECORD=1`` and ``make handoff``, read as F2, and F19 the same build and checkout moved to 4d6a678, from the Vt-swap stage on. All five are in the run record "Margins in the round and Vt swaps after it".
 
-H1 to H3 are trials of a patch on F19's layout that held every unchanged net as fixed shapes, G0 a trial of the global router alone (record only), F20 a copy of F19's build with a fresh checkout at b311f50, through ``make signoff SIGNOFF_RECORD=1`` with two rounds, read on the round's estimate after repair and its router log, and F21 a clean checkout of 5af9ec3 through ``make signoff SIGNOFF_RECORD=1``, stopped in its detailed route, whose databases through the first global route are F13's bit for bit; all are in the run record "A second round with the clock nets held".
+H1 to H3 are trials of a patch on F19's layout that held every unchanged net as fixed shapes, G0 a trial of the global router alone (record only), F20 a copy of F19's build with a fresh checkout at b311f50, through ``make signoff SIGNOFF_RECORD=1`` with two rounds, read on the round's estimate after repair and its router log, F22 the same build and checkout moved to 458a7e5, from round 2 on, and F21 a clean checkout of 5af9ec3 through ``make signoff SIGNOFF_RECORD=1``, stopped in its detailed route, whose databases through the first global route are F13's bit for bit; all are in the run record "A second round with the clock nets held".
 
 Records: `Trial synthesis and PEND_DEPTH <trial_synthesis.rst>`_, `Placement timing <placement_timing.rst>`_, `Clock tree <clock_tree.rst>`_, `Routing <routing.rst>`_, `First full run <first_full_run.rst>`_, `Second full run <second_full_run.rst>`_, `Closure after the second full run <closure.rst>`_, `Registered pick <registered_pick.rst>`_, `Repair after routing <repair_after_routing.rst>`_, `Resistance-aware global routing <layer_resistance.rst>`_, `Repair after routing in the chain <repair_rounds.rst>`_, `Margins in the round and Vt swaps after it <vt_swaps.rst>`_, `A second round with the clock nets held <held_clock_round.rst>`_.
 

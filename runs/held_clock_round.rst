@@ -71,4 +71,55 @@ The fix went into the round (commit 458a7e5): after the changed cells are placed
 Run F22
 -------
 
-F22 had not ended its round when this section was written; its figures are added here when it does.
+F22's repair gave F20's figures (278 cells changed, and the same setup, hold and slew on its estimate), and the new placement pass took the changed cells with a pin near a clock wire from 10 to 3 to none. Its global route again ran 16 extra iterations and ended with no overflow. The detailed route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 16
+   * - F20, violations
+     - 62,619
+     - 21,847
+     - 19,585
+     - 4,023
+     - 2,033
+     - 1,277
+     - 1,002
+     - 790
+     - 558
+     - 456
+     - 325
+     - 240
+     - 202
+     - 159
+   * - F22, violations
+     - 62,619
+     - 21,710
+     - 19,183
+     - 4,119
+     - 1,908
+     - 1,133
+     - 760
+     - 560
+     - 408
+     - 387
+     - 261
+     - 213
+     - 150
+     - not reached
+
+F22 fell a little faster, but its passes slowed as F20's had (the eleventh to the thirteenth took 3.9, 5.3 and 5.0 minutes, for 9.9, 9.0 and 7.8 minutes of CPU), so the ten cells beside the clock wires were not the whole cause. F22 was stopped in its fourteenth pass, with 150 violations; it wrote no database. Where the remaining markers lie has not been read: the router writes its marker report only at the end, and ``detailed_route -drc_report_iter_step`` would write one every few passes.
