@@ -13,6 +13,8 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
        WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) \
        DONT_USE_CELLS='$(DONT_USE_CELLS)'
+# From the Vt swaps on, the layout may hold RVT cells, so every later step loads the RVT views too.
+ORFS_RVT = $(ORFS) RVT_VIEWS=1
 
 ifeq ($(origin VERILOG_FILES),undefined)
   RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
@@ -218,7 +220,7 @@ $(RESULTS)/5_5_eco_vt.odb: $(RESULTS)/5_4_eco_$(ECO_ROUNDS).odb $(SECTIONS)/vt_s
                            $(call hashed,flow/eco_vt.tcl flow/eco_vt_compare.py flow/flow.sdc constraints/func.sdc constraints/shift.sdc)
 	rm -f $(ECO_VT_OBJECTS)/5_5_eco_vt_unchecked.odb $(ECO_VT_OBJECTS)/5_5_eco_vt_swaps.txt
 	for step in choose-func choose-shift apply; do \
-	    $(ORFS) NUM_CORES=$(ECO_CORES) ECO_ROUNDS=$(ECO_ROUNDS) ECO_VT_STEP=$$step \
+	    $(ORFS_RVT) NUM_CORES=$(ECO_CORES) ECO_ROUNDS=$(ECO_ROUNDS) ECO_VT_STEP=$$step \
 	        RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_eco_vt_$$step run || exit 1; \
 	done
 	ECO_VT_BEFORE=$< ECO_VT_AFTER=$(ECO_VT_OBJECTS)/5_5_eco_vt_unchecked.odb ECO_VT_SWAPS=$(ECO_VT_OBJECTS)/5_5_eco_vt_swaps.txt \
@@ -236,10 +238,12 @@ $(RESULTS)/6_final.odb: $(ECO_RESULT).odb $(SECTIONS)/final.mk $(call hashed,flo
 	cp $(ECO_RESULT).odb $(RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULT).sdc $(RESULTS)/6_1_fill.sdc
 	cp $(ECO_RESULT).sdc $(RESULTS)/6_final.sdc
-	$(ORFS) NUM_CORES=$(CTS_CORES) do-6_report
+	$(ORFS_RVT) NUM_CORES=$(CTS_CORES) do-6_report
 
+# The layer map lists the LEFs that the GDS is streamed with, so it is made again with RVT's.
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
-	$(ORFS) NUM_CORES=$(CTS_CORES) do-gds
+	rm -f $(ECO_VT_OBJECTS)/klayout.lyt
+	$(ORFS_RVT) NUM_CORES=$(CTS_CORES) do-gds
 
 final: $(RESULTS)/6_final.gds
 
@@ -289,7 +293,7 @@ clock-report:
 	        CLOCK_ODB=$(abspath $(ODB)) CLOCK_MODE=$$mode CLOCK_OUT=$(abspath $(CHECK_DIR)) \
 	        CLOCK_SPEF_SLOW='$(abspath $(SPEF_SLOW))' CLOCK_SPEF_FAST='$(abspath $(SPEF_FAST))' \
 	        CLOCK_EXTRA_SDC='$(abspath $(EXTRA_SDC))' \
-	        $(ORFS) CORNERS=$$corner LOG_DIR=$(abspath $(CHECK_DIR)) RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl \
+	        $(ORFS_RVT) CORNERS=$$corner LOG_DIR=$(abspath $(CHECK_DIR)) RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl \
 	            RUN_LOG_NAME_STEM=clock_$${mode}_$$corner run || status=1; \
 	    done; \
 	done; \
@@ -306,7 +310,7 @@ final-timing:
 	for corner in slow fast; do \
 	    FINAL_ODB=$(abspath $(ODB)) FINAL_SPEF=$(abspath $(RESULTS)/6_final.spef) \
 	    FINAL_REPORT=$(abspath $(CHECK_DIR))/final_timing_$$corner.rpt \
-	    $(ORFS) CORNERS=$$corner LOG_DIR=$(abspath $(CHECK_DIR)) RUN_SCRIPT=$(CURDIR)/scripts/final_timing.tcl \
+	    $(ORFS_RVT) CORNERS=$$corner LOG_DIR=$(abspath $(CHECK_DIR)) RUN_SCRIPT=$(CURDIR)/scripts/final_timing.tcl \
 	        RUN_LOG_NAME_STEM=final_timing_$$corner run || exit 1; \
 	done
 
@@ -330,10 +334,10 @@ OVERVIEW_PICTURE := runs/overview.png
 
 # The project's configuration has no typical corner, so its Liberty list is given here; the fakeram views
 # are typical only and serve every corner.
-TYPICAL_LIBS := '$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
+TYPICAL_LIBS := '$$(TC_NLDM_LIB_FILES) $$(RVT_TYPICAL_LIB_FILES) $$(ADDITIONAL_LIBS)'
 handoff_out  := $(abspath $(HANDOFF_DIR))
 handoff_env  := HANDOFF_ODB=$(abspath $(HANDOFF_ODB)) HANDOFF_SPEF=$(abspath $(HANDOFF_SPEF)) HANDOFF_OUT=$(handoff_out)
-HANDOFF_ORFS  = $(handoff_env) $(ORFS) NUM_CORES=$(HANDOFF_CORES) TYPICAL_LIB_FILES=$(TYPICAL_LIBS) LOG_DIR=$(handoff_out)/logs
+HANDOFF_ORFS  = $(handoff_env) $(ORFS_RVT) NUM_CORES=$(HANDOFF_CORES) TYPICAL_LIB_FILES=$(TYPICAL_LIBS) LOG_DIR=$(handoff_out)/logs
 
 # The platform has one set of extraction rules, so the three SPEF files are copies of one extraction.
 # Liberty views and SDC are written one corner a session.

@@ -149,13 +149,23 @@ export ECO_EXTRA_SDC             = $(PROJECT_ROOT)/flow/shift_hold.sdc
 # VT SWAPS
 # The Vt swaps after the last round work the failing paths in up to three passes. Setup swaps take every
 # path within 5 ps of failing; hold swaps take every path within 2 ps, and slow a cell only where its
-# setup slack is at least 20 ps in each mode.
+# setup slack is at least 20 ps in each mode. The next slower Vt of an LVT cell is RVT.
 export ECO_VT_PASSES           = 3
 export ECO_VT_SETUP_MARGIN     = 5
 export ECO_VT_HOLD_MARGIN      = 2
 export ECO_VT_HOLD_SETUP_GUARD = 20
 # Clock-path swaps take buffers that drive at most this many loads.
 export ECO_VT_CLOCK_FANOUT     = 2
+# RVT is loaded from the Vt swaps on (RVT_VIEWS=1 on make's command line), so that a hold swap can slow
+# an LVT cell by one step. Synthesis, placement, the clock tree and the repair rounds keep to LVT and SLVT.
+export RVT_LEF               = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+export RVT_TYPICAL_LIB_FILES = $(subst PLACEHOLDER,R,$(TC_NLDM_LIB_FILES_T))
+ifeq ($(RVT_VIEWS),1)
+  export SLOW_LIB_FILES  += $(subst PLACEHOLDER,R,$(WC_NLDM_LIB_FILES_T))
+  export FAST_LIB_FILES  += $(subst PLACEHOLDER,R,$(BC_NLDM_LIB_FILES_T))
+  export ADDITIONAL_LEFS += $(RVT_LEF)
+  export ADDITIONAL_GDS  += $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+endif
 
 # FINAL
 # The fakeram macros have abstracts only, so the GDS leaves their cells empty.

@@ -25,6 +25,15 @@ if {$step eq "choose-shift"} {
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set started [clock seconds]
+
+# The rounds' layouts hold no RVT masters, so hold swaps to RVT need its LEF; its Liberty comes with
+# RVT_VIEWS=1.
+if {[[ord::get_db] findMaster BUFx2_ASAP7_75t_R] eq "NULL"} {
+    read_lef -library $::env(RVT_LEF)
+}
+if {$step ne "apply" && [get_lib_cells -quiet */BUFx2_ASAP7_75t_R] eq ""} {
+    utl::error FLW 969 "No RVT Liberty is loaded (RVT_VIEWS=1 is missing from make's command line)"
+}
 set swap_file $::env(OBJECTS_DIR)/5_5_eco_vt_swaps.txt
 set slack_file $::env(OBJECTS_DIR)/5_5_eco_vt_func_slack.txt
 set report_file $::env(REPORTS_DIR)/5_5_eco_vt.rpt
