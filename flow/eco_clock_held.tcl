@@ -1,10 +1,11 @@
 # A round of repair after routing that holds the clock tree: ECO_ROUND names the round (2 or later), which
 # reads the previous round's layout and writes 5_4_eco_ROUND.odb. It repairs slew, capacitance and hold on
-# the extraction of that layout, places the changed cells, and routes every data net again, the unchanged
-# ones along their old guides, while every clock net is held as fixed shapes and keeps its wire entry for
-# entry. A round that routes every net again moved the clock tree 8.5 ps later on average and failed the
-# clock limits (run F15), and the installed router does not take a kept regular wire as joined to its pins
-# (trial X3), so the clock nets are made special nets for the routing and given their wires back after it.
+# the extraction of that layout, places the changed cells, and routes every data net and the tree's last
+# stage again, the unchanged ones along their old guides, while every clock net that reaches M5 is held as
+# fixed shapes and keeps its wire entry for entry. A round that routes every net again moved the clock tree
+# 8.5 ps later on average and failed the clock limits (run F15), and the installed router does not take a
+# kept regular wire as joined to its pins (trial X3), so the held nets are made special nets for the
+# routing and given their wires back after it.
 # ECO_ROUND_STEP names the step:
 #   extract  extracts the previous round's layout and writes its SPEF; it writes no database, since the
 #            extraction rewrites the wires of the database in memory (run F17).
@@ -164,6 +165,42 @@ set clock_net_names {}
 foreach net [sta::find_all_clk_nets] {
     dict set clock_net_names [$net getName] 1
 }
+
+# HELD PART OF THE TREE
+# A clock net with a wire on M5 or above is held. The last stage of the tree, from a balance buffer or a
+# gate to its flops on M4 and below, is routed again with the data nets along its old guides: held, these
+# wires run among the cells' pins, and run F22's detailed route fell at half round 1's pace with passes of
+# five minutes on one or two threads. F15's full second route moved the clock through the trunk (8.5 ps
+# later at the port registers), which stays held.
+set held_level [[[ord::get_db_tech] findLayer M5] getRoutingLevel]
+set held_names {}
+set released_clock {}
+foreach name [dict keys $clock_net_names] {
+    set wire [[$block findNet $name] getWire]
+    set top 0
+    if {$wire ne "NULL"} {
+        set itr [odb::dbWirePathItr]
+        set path [odb::dbWirePath]
+        set path_shape [odb::dbWirePathShape]
+        $itr begin $wire
+        while {[$itr getNextPath $path]} {
+            while {[$itr getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                if {![$shape isVia]} {
+                    set top [expr {max($top, [[$shape getTechLayer] getRoutingLevel])}]
+                }
+            }
+        }
+        rename $itr ""
+        rename $path ""
+        rename $path_shape ""
+    }
+    if {$top >= $held_level} {
+        dict set held_names $name 1
+    } else {
+        dict set released_clock $name 1
+    }
+}
 record_figures "after round [expr {$round - 1}]"
 lap "parasitics"
 
@@ -250,7 +287,7 @@ proc clock_box_bins {x_min y_min x_max y_max} {
     }
     return $bins
 }
-foreach name [dict keys $clock_net_names] {
+foreach name [dict keys $held_names] {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
     set itr [odb::dbWirePathItr]
@@ -386,7 +423,7 @@ foreach net [$block getNets] {
         lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
             [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
     }
-    if {![dict exists $clock_net_names $name]} {
+    if {![dict exists $held_names $name]} {
         if {![dict exists $rerouted $name]} {
             dict set kept_guides $name $guides
         }
@@ -447,9 +484,10 @@ dict for {name members} $nets_routed {
 }
 close $handle
 utl::info FLW 974 "Round $round: [llength $changed_cells] cells changed, $vt_swaps Vt-only changes kept in place,\
-    [dict size $rerouted] data nets to route ($removed_wires wires removed), [dict size $held] clock nets held as $shapes fixed shapes"
-lappend summary [format "round %d: %d cells changed, %d Vt-only changes kept in place, %d data nets routed (%d wires removed), %d clock nets held (%d shapes)" \
-    $round [llength $changed_cells] $vt_swaps [dict size $rerouted] $removed_wires [dict size $held] $shapes]
+    [dict size $rerouted] nets to route ($removed_wires wires removed, [dict size $released_clock] of them clock nets on M4 and below),\
+    [dict size $held] clock nets held as $shapes fixed shapes"
+lappend summary [format "round %d: %d cells changed, %d Vt-only changes kept in place, %d nets routed (%d wires removed, %d clock nets on M4 and below), %d clock nets held (%d shapes)" \
+    $round [llength $changed_cells] $vt_swaps [dict size $rerouted] $removed_wires [dict size $released_clock] [dict size $held] $shapes]
 lap "clock nets held"
 
 # ROUTING OF DATA NETS
@@ -464,6 +502,7 @@ append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+append_env_var route_args DETAILED_ROUTE_DRC_STEP -drc_report_iter_step 1
 set global_route_args $::env(GLOBAL_ROUTE_ARGS)
 if {[env_var_equals ENABLE_RESISTANCE_AWARE 1]} {
     lappend global_route_args -resistance_aware
