@@ -501,6 +501,15 @@ Each row is one flow run of ``estuary_hc`` at the slow corner (SS, 0.63 V, 100 C
      - not read
      - not reached
      - not read
+   * - F23
+     - 4f3da59 (F14's round 1)
+     - sign-off, after Vt swaps with RVT for hold
+     - +0.9
+     - 0
+     - +1.7 (func), +1.7 (shift)
+     - 0
+     - 0 router violations, 0 DRC markers
+     - 15,596 of cells (as F14)
 
 Up to P4, hold is read before the clock tree and without hold repair, so it only shows that hold repair will be needed. From P5 on, it is read after hold repair, with the fast corner alone loaded.
 
@@ -508,7 +517,7 @@ P7 stopped in hold repair after the tree (RSZ-0060, the resizer's buffer limit, 
 
 F1's timing is the global-route report after its repair, with both corners loaded (setup slow, hold fast). F2's is the sign-off command's, one corner at a time on its own extraction of the final layout: setup at the slow corner, hold at the fast one; its area is the sign-off command's cell area (``cell_area_um2``) plus the SRAMs' LEF outlines. F2 is the second full pass from a clean checkout (run record "Second full run"), and the first to reach the sign-off step; F3 was a clean checkout of 1db22a3 beside it, which moved the ring stations to their pins and overflowed global routing at the east edge (same record).
 
-``runs/signoff.csv`` holds the sign-off figures that later runs are compared with; it is written by ``signoff run signoff/estuary_hc.toml --record`` and was last written by F19's sign-off (run record "Margins in the round and Vt swaps after it").
+``runs/signoff.csv`` holds the sign-off figures that later runs are compared with; it is written by ``signoff run signoff/estuary_hc.toml --record`` and was last written by F23's sign-off (run record "Margins in the round and Vt swaps after it").
 
 C2 to C5 are clock-tree trials of the layer fix, the balance on global routes and three tree forms, E3 is the third placement of the east ring station, and F4 is a clean checkout with all of them, stopped in the repair after global routing; all are in the run record "Closure after the second full run", which also gives the rtl check on the new synthesis and the first try of a repair after routing on F2's layout.
 
@@ -525,6 +534,8 @@ X1 is a trial of the repair after routing on F13's layout, and F14a and F14 copi
 F16a and F16 are copies of F14's build with a fresh checkout, through round 1 of the repair after routing with margins, both stopped; F16a is read on its estimate after repair, F16 on its estimate and its router log. F17 is F16's checkout on F14's round-1 layout through the Vt swaps and ``make signoff SIGNOFF_RECORD=1``, read as F2. F18 is a copy of F17's build with a fresh checkout at 7da97dd, through the rebuilt Vt-swap stage, ``make signoff SIGNOFF_RECORD=1`` and ``make handoff``, read as F2, and F19 the same build and checkout moved to 4d6a678, from the Vt-swap stage on. All five are in the run record "Margins in the round and Vt swaps after it".
 
 H1 to H3 are trials of a patch on F19's layout that held every unchanged net as fixed shapes, G0 a trial of the global router alone (record only), F20 a copy of F19's build with a fresh checkout at b311f50, through ``make signoff SIGNOFF_RECORD=1`` with two rounds, read on the round's estimate after repair and its router log, F22 the same build and checkout moved to 458a7e5, from round 2 on, and F21 a clean checkout of 5af9ec3 through ``make signoff SIGNOFF_RECORD=1``, stopped in its detailed route, whose databases through the first global route are F13's bit for bit; all are in the run record "A second round with the clock nets held".
+
+F23 is a copy of F19's build with a fresh checkout at 4f3da59, from the Vt-swap stage on, with RVT loaded for the hold swaps, through ``make signoff SIGNOFF_RECORD=1`` and ``make handoff``, read as F2 (run record "Margins in the round and Vt swaps after it").
 
 Records: `Trial synthesis and PEND_DEPTH <trial_synthesis.rst>`_, `Placement timing <placement_timing.rst>`_, `Clock tree <clock_tree.rst>`_, `Routing <routing.rst>`_, `First full run <first_full_run.rst>`_, `Second full run <second_full_run.rst>`_, `Closure after the second full run <closure.rst>`_, `Registered pick <registered_pick.rst>`_, `Repair after routing <repair_after_routing.rst>`_, `Resistance-aware global routing <layer_resistance.rst>`_, `Repair after routing in the chain <repair_rounds.rst>`_, `Margins in the round and Vt swaps after it <vt_swaps.rst>`_, `A second round with the clock nets held <held_clock_round.rst>`_.
 

@@ -9,10 +9,10 @@ estuary_hc,core_area_um2,51253.1
 estuary_hc,die_area_um2,53346.4
 estuary_hc,excepted_endpoints,8
 estuary_hc,exceptions,8
-estuary_hc,hold_slack_ns,-0.000605
+estuary_hc,hold_slack_ns,0.001686
 estuary_hc,max_delays_ns,0.833
 estuary_hc,period_ns,0.833
-estuary_hc,power_mw,187.797
+estuary_hc,power_mw,187.799
 estuary_hc,setup_slack_ns,0.000875
 estuary_hc,synth_cells,82909
 estuary_hc,timed_endpoints,82622

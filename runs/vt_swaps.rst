@@ -293,3 +293,73 @@ The two bank paths are mended, but two thread-port inputs now miss hold at the f
      - SIGNOFF OPEN (25 passed)
 
 F19 replaces F18 as the best layout and the source of ``runs/signoff.csv``, the hand-off views and the integration notes.
+
+
+Run F23: RVT for the hold swaps
+-------------------------------
+
+F19's last hold misses ran through LVT cells only, and LVT was the slowest Vt that the flow loaded. The kit's RVT cells have the same footprints and pin shapes as their LVT twins (``BUFx2`` is 270 x 270 in both, with the same M1 pins), so a swap to RVT keeps every wire too. Synthesis, placement, the clock tree and the repair rounds keep to LVT and SLVT, and ``RVT_VIEWS=1`` on make's command line adds the RVT Liberty, LEF and GDS from the Vt-swap stage on: the stage itself, the final report, the GDS, the clock report, the final timing and the hand-off (commit 4f3da59). The stage reads the RVT LEF into the round's database, whose libraries hold no RVT masters, and its choosing steps stop if no RVT Liberty is loaded. The stage's rules are unchanged: one cell of each path within 2 ps of missing hold goes one step slower, now LVT to RVT where it was LVT, if its setup slack is at least 20 ps.
+
+F23 ran in F20's build, which holds F19's round-1 database and content stamps, with a fresh checkout at 4f3da59, so make started at the Vt-swap stage and went through the final report, the GDS and ``make signoff SIGNOFF_RECORD=1``. The stage's lines:
+
+.. code-block:: text
+
+  func   setup swaps    fast  hold   worst     -1.0 ps  TNS       -1.0 ps
+  func hold pass 1: 20 cells slowed, 0 paths with no cell to slow
+  func hold pass 2: 1 cells slowed, 0 paths with no cell to slow
+  clock swap clock_balance_0_239 BUFx12_ASAP7_75t_SL -> BUFx12_ASAP7_75t_L for setup at u_access.g_bank[14].u_bank.a_data[5]$_DFF_P_/D: -5.2 -> -2.1 ps, 39 flops below
+  clock swap clock_balance_1_128 BUFx12_ASAP7_75t_SL -> BUFx12_ASAP7_75t_L for setup at u_access.g_bank[14].u_bank.a_data[5]$_DFF_P_/D: -2.1 -> 0.9 ps, 39 flops below
+  func   after swaps    slow  setup  worst   -788.7 ps  TNS   -18810.6 ps
+  func   after swaps    fast  hold   worst      2.0 ps  TNS        0.0 ps
+  872 swaps chosen in the func mode, 872 in all
+
+  nets compared: 103956 (2 special), instances compared: 262669, cells in the list: 870, of which changed: 868, changes found: 868
+  PASS: the layout differs from the routed one only in the listed masters
+
+The hold passes slowed 21 cells: 11 of bank 5's launching ``claim_word`` flops, six hold buffers and two inverters from LVT to RVT, and two SRAM input registers from SLVT to LVT. Among them is the last hold buffer on ``thr_req_wdata[14]`` (``hold24464``, 14.2 ps at the fast corner against 10.4 to 11.2 ps for the LVT buffers before it). No buffer of the tree was slowed for hold, where F19 had slowed one.
+
+The stage's own figure after its swaps, -788.7 ps of setup, is wrong: a session that loaded the written database with both corners and the RVT views, and read the stage's extraction, found +0.9 ps at bank 14's ``a_data[5]``, and sign-off found +0.875 ps (below). A session that swapped one ``claim_word`` flop to RVT in the database left the worst slack unchanged, so the fault lies in the timer's state after the stage's run of swaps and was not traced further. The clock-path guard on the block's worst setup slack read that state, so it judged nothing in F23; the two buffers it kept are F19's two setup swaps.
+
+The sign-off command's lines:
+
+.. code-block:: text
+
+  OPEN  electrical   7 of 13 items passed, 733 s
+        fail slew/func/SS: 164 pins over; worst _102985_/B1 0.8231 ns (at most 0.32), _104150_/A2 0.8228 ns (at most 0.32)
+  FAIL  slack        36 of 37 items passed, 735 s
+        fail pending/*: nothing fails under the pending row estuary_hc:slack: remove the row
+  PASS  clocks       13 of 13 items passed, 2088 s
+  PASS  routing      5 of 5 items passed, 2520 s
+  SIGNOFF FAIL estuary_hc (not signed off): 25 passed; failed: slack; open: electrical
+
+Setup and hold pass in both modes at every corner: the recorded worst hold slack is +1.686 ps (fast corner, func and shift), the worst setup slack +0.875 ps. The verdict is FAIL only because the pending row for slack had nothing left under it, and the row is removed. The own checks passed: clock report (``core_clk`` latest 345.4 ps, skew 47.7 ps; ``csr_clk`` 324.4 ps), cell shares (SLVT 8,937 cells, 8.83%; hold buffers 5.04%), the scan shift simulation, the four-state reset simulations on both netlists and the floorplan check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - F19 (LVT the slowest Vt)
+     - F23 (RVT loaded from the Vt swaps on)
+   * - setup, slow
+     - +0.9 ps
+     - +0.9 ps
+   * - hold, fast
+     - -0.6 ps func, -0.2 ps shift (2 endpoints each)
+     - +1.7 ps, met in both modes
+   * - slew pins over 320 ps, slow
+     - 164
+     - 164
+   * - clock report, core_clk
+     - 345.4 ps, skew 47.7 ps
+     - 345.4 ps, skew 47.7 ps
+   * - SLVT share
+     - 8.83% (8,934 cells)
+     - 8.83% (8,937 cells)
+   * - RVT cells
+     - none
+     - 19
+   * - verdict
+     - SIGNOFF OPEN (25 passed)
+     - SIGNOFF FAIL on the stale slack row (25 passed); electrical open
+
+F23 replaces F19 as the best layout and the source of ``runs/signoff.csv``. What is left is the slew class, which needs buffers and so wires.
