@@ -3,7 +3,7 @@ Integration notes
 
 estuary_hc is one header-cache slice of the network processor, one flat block on ASAP7 at 1.2 GHz (833 ps). Its die is 324.432 x 164.430 um, with 16 ``fakeram_256x64`` banks in two rows of eight and the ``fakeram7_256x34`` directory at the east end of the lower row. The chip places eight slices side by side. The 544-bit packet ring leaves each slice on its east edge and enters the next one on its west edge, packet memory lies under the south edge, and the thread and window ports come in on the north edge. These notes give the chip team what the block expects of its neighbours and what it hands over.
 
-Every figure below comes from run F19 at commit 4d6a678, the best layout so far (run record "Margins in the round and Vt swaps after it"), unless it names another source. F19 is F13's layout (commit 22dfcb1) after one round of the repair after routing (run F14, commit 3e1b407) and the Vt swaps after it, which change 848 cells' masters, three of them balance buffers of the clock tree, and no wire or place. F19 is not signed off: its hold and slew misses are listed under Known limits. Release 1.0 (commit 982eafd, run F11) is not signed off either. The generated tables below were written from F19's final database.
+Every figure below comes from run F23 at commit 4f3da59, the best layout so far (run record "Margins in the round and Vt swaps after it"), unless it names another source. F23 is F13's layout (commit 22dfcb1) after one round of the repair after routing (run F14, commit 3e1b407) and the Vt swaps after it, which change 868 cells' masters, two of them balance buffers of the clock tree and 19 of them to RVT, and no wire or place. F23 is not signed off: its slew misses are listed under Known limits. Release 1.0 (commit 982eafd, run F11) is not signed off either. The generated tables below were written from F23's final database.
 
 Hand-off files
 --------------
@@ -192,19 +192,19 @@ Every flop is a scan flop (``SDFHx1``, which has only QN, so the chains invert).
    * - functional mode
      - ``test_mode`` = 0 and ``scan_en`` = 0
 
-No chain ends on a synchronizer's first stage. The project's shift simulation passed on F19's final netlist, with 18,942 flops on 16 chains and 1,440 shift cycles, and every scan port has a ``BUFx2`` of its own.
+No chain ends on a synchronizer's first stage. The project's shift simulation passed on F23's final netlist, with 18,942 flops on 16 chains and 1,440 shift cycles, and every scan port has a ``BUFx2`` of its own.
 
 Power and IR drop
 -----------------
 
-F19's sign-off took 187.8 mW on the bench's workload test at the typical corner (F14, before the Vt swaps: 187.7 mW). Its static drop was 1.60% on ``VDD`` (11.2 mV) and 1.45% on ``VSS`` (10.1 mV), against the limit of 3%. That analysis fed each net over its 15 M9 pin shapes, and the drop with the chip's own feed points has not been analysed. The flow's own drop analysis in F19's final report read 63.2 mV (10.03%) on ``VDD`` and 57.7 mV (9.15%) on ``VSS``. It uses the same grid, straps and solver, but takes its currents from the slow corner at 0.63 V with the timer's default switching activity (243 mW), which puts a hot spot in logic along the south edge that only leaks on the workload. The sign-off figure is the one that stands (run record "Repair after routing in the chain", IR drop).
+F23's sign-off took 187.8 mW on the bench's workload test at the typical corner (F14, before the Vt swaps: 187.7 mW). Its static drop was 1.60% on ``VDD`` (11.2 mV) and 1.45% on ``VSS`` (10.1 mV), against the limit of 3%. That analysis fed each net over its 15 M9 pin shapes, and the drop with the chip's own feed points has not been analysed. The flow's own drop analysis in F23's final report (as in F19's) read 63.2 mV (10.03%) on ``VDD`` and 57.7 mV (9.15%) on ``VSS``. It uses the same grid, straps and solver, but takes its currents from the slow corner at 0.63 V with the timer's default switching activity (243 mW), which puts a hot spot in logic along the south edge that only leaks on the workload. The sign-off figure is the one that stands (run record "Repair after routing in the chain", IR drop).
 
 The block is fed over its M9 pins, 15 straps of 1.6 um for each net across the full height. M8 carries horizontal supply straps under them, and neither layer carries signals.
 
 Abstract
 --------
 
-The abstract is written by OpenROAD's ``write_abstract_lef -bloat_occupied_layers``. That command blocks the whole outline on every layer that holds a shape, M8 and M9 included, and gives the supplies their M9 pins only. ``scripts/handoff_abstract.tcl`` then drops the blockages above M7 and adds every supply shape on M8 and M9 to its pin, so the chip can route over the block on M8 and M9 between the straps and can connect to them. The abstract is read back after it is written, and each of the 3,289 pins must carry exactly the shapes of its placed pin in the database (the supplies their M9 pins, beside the M8 straps). On F19 all of them did. The blockage on M1 to M7 covers the pins at the edges too, as the command writes it.
+The abstract is written by OpenROAD's ``write_abstract_lef -bloat_occupied_layers``. That command blocks the whole outline on every layer that holds a shape, M8 and M9 included, and gives the supplies their M9 pins only. ``scripts/handoff_abstract.tcl`` then drops the blockages above M7 and adds every supply shape on M8 and M9 to its pin, so the chip can route over the block on M8 and M9 between the straps and can connect to them. The abstract is read back after it is written, and each of the 3,289 pins must carry exactly the shapes of its placed pin in the database (the supplies their M9 pins, beside the M8 straps). On F23 all of them did, as on F19. The blockage on M1 to M7 covers the pins at the edges too, as the command writes it.
 
 Timing views
 ------------
@@ -252,11 +252,11 @@ The views leave out:
      - as the block
      - passes
 
-F11's views failed this check at every corner: every output arc read later than the block, by up to 15.19 ps at the slow corner, because they were written with the SDC's output load (see above). Written without it, F11's slow view read up to 4.26 ps early instead, at the ring outputs whose port buffers lay farthest from their pins (67.8 um for ``ring_out_data[139]``), since a view's table adds the load through the driver alone and not through the routed wire to the pin. From F13 on every output port's buffer is placed at its pin, and F19's views agree with the block to 0.53 ps.
+F11's views failed this check at every corner: every output arc read later than the block, by up to 15.19 ps at the slow corner, because they were written with the SDC's output load (see above). Written without it, F11's slow view read up to 4.26 ps early instead, at the ring outputs whose port buffers lay farthest from their pins (67.8 um for ``ring_out_data[139]``), since a view's table adds the load through the driver alone and not through the routed wire to the pin. From F13 on every output port's buffer is placed at its pin, and F23's views agree with the block to 0.53 ps, as F19's did.
 
 The insertion in the views is lower than in the clock report below, which counts the SDC's derates and the driving cell at ``clk``.
 
-``make test-handoff-check`` gives the comparison doctored copies of the views and passes only if each is caught: a setup arc 20 ps off, a clock-to-output 10 ps early, a latest insertion 15 ps short, and the slow view read against the fast block. On F19's views it passes: the views as written pass, and every doctored copy is caught.
+``make test-handoff-check`` gives the comparison doctored copies of the views and passes only if each is caught: a setup arc 20 ps off, a clock-to-output 10 ps early, a latest insertion 15 ps short, and the slow view read against the fast block. On F23's views it passes: the views as written pass, and every doctored copy is caught.
 
 The same run gives the ring link between two slices whose ``clk`` pins are clocked together, before the top's wire, uncertainty and derates:
 
@@ -280,7 +280,7 @@ The same run gives the ring link between two slices whose ``clk`` pins are clock
      - 106.1
      - 95.2
 
-The worst hold paths in F19's sign-off at the fast corner run from the thread-port inputs ``thr_req_wdata[14]`` and ``[7]`` into port 0's queue (-0.6 ps in func mode, -0.2 ps in shift mode); the ring ports meet hold. Between two slices the upstream data change at least 95.2 ps after the downstream hold requirement at the fast corner (table above), before the top's wire and derates.
+F23 meets hold at the fast corner by 1.7 ps in both modes, and the ring ports meet hold. In F19, with LVT as the slowest Vt, the worst hold paths ran from the thread-port inputs ``thr_req_wdata[14]`` and ``[7]`` into port 0's queue (-0.6 ps in func mode, -0.2 ps in shift mode). Between two slices the upstream data change at least 95.2 ps after the downstream hold requirement at the fast corner (table above), before the top's wire and derates.
 
 Pin order
 ---------
@@ -292,14 +292,14 @@ The ring and packet-memory pin orders are part of the hand-off, so the neighbour
 Clock insertion
 ---------------
 
-The clock report (``make clock-report``) judges insertion against 350 ps (420 ps in ``csr_clk``) and skew against 80 ps at the slow corner. F19 meets both on its final SPEF: ``core_clk`` reaches its flop and SRAM pins at 297.8 to 345.4 ps, with 47.7 ps of skew, and ``csr_clk`` at 318.0 to 324.4 ps. The tables are generated by ``make clock-tables`` and replaced by each release run.
+The clock report (``make clock-report``) judges insertion against 350 ps (420 ps in ``csr_clk``) and skew against 80 ps at the slow corner. F23 meets both on its final SPEF, as F19 did: ``core_clk`` reaches its flop and SRAM pins at 297.8 to 345.4 ps, with 47.7 ps of skew, and ``csr_clk`` at 318.0 to 324.4 ps. The tables are generated by ``make clock-tables`` and replaced by each release run.
 
 .. include:: clock_tables.rst
 
 Known limits
 ------------
 
-- F19 meets setup at the slow corner by 0.9 ps and misses hold by 0.6 ps at the fast corner at two thread-port inputs in func mode (0.2 ps in shift mode). Before the Vt swaps (F14) setup missed by 74.8 ps at 128 endpoints.
+- F23 meets setup at the slow corner by 0.9 ps and hold at the fast corner by 1.7 ps. Before the Vt swaps (F14) setup missed by 74.8 ps at 128 endpoints.
 - 164 pins are over the 320 ps slew limit at the slow corner (worst 823.1 ps). No pin is over the capacitance limit.
 - The SRAM views are typical only. The SDC derates them by 10% either way, and every corner reads the same view.
 - The views carry no derates, no register-port arcs and no earliest clock-to-output (see Timing views).
