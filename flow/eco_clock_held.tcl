@@ -1,11 +1,11 @@
 # A round of repair after routing that holds the clock tree: ECO_ROUND names the round (2 or later), which
 # reads the previous round's layout and writes 5_4_eco_ROUND.odb. It repairs slew, capacitance and hold on
 # the extraction of that layout, places the changed cells, and routes every data net and the tree's last
-# stage again, the unchanged ones along their old guides, while every clock net that reaches M5 is held as
-# fixed shapes and keeps its wire entry for entry. A round that routes every net again moved the clock tree
-# 8.5 ps later on average and failed the clock limits (run F15), and the installed router does not take a
-# kept regular wire as joined to its pins (trial X3), so the held nets are made special nets for the
-# routing and given their wires back after it.
+# stage again on a new global route, while every clock net that reaches M5 is held as fixed shapes and
+# keeps its wire entry for entry. A round that routes every net again moved the clock tree 8.5 ps later
+# on average and failed the clock limits (run F15), and the installed router does not take a kept regular
+# wire as joined to its pins (trial X3), so the held nets are made special nets for the routing and given
+# their wires back after it.
 # ECO_ROUND_STEP names the step:
 #   extract  extracts the previous round's layout and writes its SPEF; it writes no database, since the
 #            extraction rewrites the wires of the database in memory (run F17).
@@ -168,9 +168,9 @@ foreach net [sta::find_all_clk_nets] {
 
 # HELD PART OF THE TREE
 # A clock net with a wire on M5 or above is held. The last stage of the tree, from a balance buffer or a
-# gate to its flops on M4 and below, is routed again with the data nets along its old guides: held, these
-# wires run among the cells' pins, and run F22's detailed route fell at half round 1's pace with passes of
-# five minutes on one or two threads. F15's full second route moved the clock through the trunk (8.5 ps
+# gate to its flops on M4 and below, is routed again with the data nets: held, these wires run among the
+# cells' pins, and run F22's detailed route fell at half round 1's pace with passes of five minutes on
+# one or two threads. F15's full second route moved the clock through the trunk (8.5 ps
 # later at the port registers), which stays held.
 set held_level [[[ord::get_db_tech] findLayer M5] getRoutingLevel]
 set held_names {}
@@ -405,28 +405,21 @@ if {$clock_nets > 0} {
 }
 
 # HELD CLOCK NETS
-# Every clock net keeps its wire, and its shapes become the net's special wiring, which the routers take as
-# fixed. Every data net is routed again: an unchanged one along the guides of its last route, so that its
-# new route follows the old one, and a changed one along a new global route.
+# Every held clock net keeps its wire, and its shapes become the net's special wiring, which the routers
+# take as fixed. Every other net is routed again along a new global route. Held to the guides of their
+# last route, the unchanged nets left the detailed route of runs F20, F22 and F24 with hundreds of
+# violations after ten passes of several minutes, most of them in one spot of the band by bank 3's
+# column where the round's new repeaters sit (F24: 325 of 645 after the eighth pass in one 10 um square);
+# the flow's own detailed route on a fresh global route fell five times faster by its fifth pass.
 set held {}
 set held_guides {}
-set kept_guides {}
 set shapes 0
 set removed_wires 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
     set wire [$net getWire]
-    set guides {}
-    foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-            [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-    }
     if {![dict exists $held_names $name]} {
-        if {![dict exists $rerouted $name]} {
-            dict set kept_guides $name $guides
-        }
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
             incr removed_wires
@@ -435,6 +428,12 @@ foreach net [$block getNets] {
         continue
     }
     if {$wire eq "NULL"} continue
+    set guides {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+            [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
     set swire [odb::dbSWire_create $net ROUTED]
     set itr [odb::dbWirePathItr]
     set path [odb::dbWirePath]
@@ -512,21 +511,8 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # The global router counts a special net's shapes against the tracks only while the net has its regular
 # wire too (trial G0, with all but 519 nets held: M2 offered 579,929 tracks with the held wires on their
 # nets and 1,038,335, as many as with no wire at all, with them taken off), so the clock wires stay on
-# their nets for the global route and come off for the detailed route. The unchanged data nets' guides
-# are then put back.
+# their nets for the global route and come off for the detailed route.
 global_route {*}$global_route_args -congestion_report_file $::env(REPORTS_DIR)/congestion_$stem.rpt
-dict for {name guides} $kept_guides {
-    set net [$block findNet $name]
-    $net clearGuides
-    foreach guide $guides {
-        lassign $guide layer via_layer x_min y_min x_max y_max congested jumper to_term
-        odb::Rect guide_box $x_min $y_min $x_max $y_max
-        set restored [odb::dbGuide_create $net $layer $via_layer guide_box $congested]
-        rename guide_box ""
-        $restored setIsJumper $jumper
-        $restored setIsConnectedToTerm $to_term
-    }
-}
 set unguided {}
 foreach net [$block getNets] {
     if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
