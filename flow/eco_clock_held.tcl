@@ -528,6 +528,9 @@ dict for {name wire} $held {
 }
 lap "global route"
 global_connect
+# Run F25's first complete detailed route stopped with "out of memory" after its last pass, before the
+# router's post-processing, so the database that it routes is kept for a detailed route alone.
+orfs_write_db $::env(OBJECTS_DIR)/${stem}_before_route.odb
 detailed_route {*}$route_args
 set antenna_rounds 0
 while {[check_antennas] && [incr antenna_rounds] <= $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {

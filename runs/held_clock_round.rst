@@ -123,3 +123,17 @@ F22's repair gave F20's figures (278 cells changed, and the same setup, hold and
      - not reached
 
 F22 fell a little faster, but its passes slowed as F20's had (the eleventh to the thirteenth took 3.9, 5.3 and 5.0 minutes, for 9.9, 9.0 and 7.8 minutes of CPU), so the ten cells beside the clock wires were not the whole cause. F22 was stopped in its fourteenth pass, with 150 violations; it wrote no database. Where the remaining markers lie has not been read: the router writes its marker report only at the end, and ``detailed_route -drc_report_iter_step`` would write one every few passes.
+
+Run F24: the tree's last stage routed again, and where the markers lie
+----------------------------------------------------------------------
+
+The tree's last stage, from a balance buffer or a gate to its flops, runs on M2 to M4 among the cells' pins, and held there it gives the router fixed shapes beside many data pins. The round now holds only the clock nets with a wire on M5 or above, 844 of the 2,149 (the trunk, the H-tree, the region taps and the gates whose nets climb), and routes the other 1,305 again with the data nets (commit 228155d); F15's full second route had moved the clock through the trunk, which stays held. ``DETAILED_ROUTE_DRC_STEP=1`` on make's command line makes the router write its markers after every pass. F24 took a fresh copy of F19's build with a fresh checkout at 228155d through ``make .../5_4_eco_2.odb ECO_ROUNDS=2 DETAILED_ROUTE_DRC_STEP=1``; its detailed route was held (SIGSTOP) for seven minutes at its start while run F23's sign-off finished, which changes nothing in its result.
+
+.. code-block:: text
+
+  [INFO FLW-0974] Round 2: 278 cells changed, 170 Vt-only changes kept in place, 103384 nets to route (103074 wires
+                  removed, 1305 of them clock nets on M4 and below), 844 clock nets held as 137503 fixed shapes
+
+The detailed route went as F22's had, 62,887, 21,721, 19,227, 4,367, 2,138, 1,091, 849, 645, 483, 354 and 314 violations after eleven passes, with the tenth and eleventh taking 4.3 and 5.8 minutes for 9.3 and 8.2 minutes of CPU. The marker reports show why. After the fifth pass 2,108 of 2,138 markers lie between data nets alone and 10 touch a held clock net; after the eleventh, 279 of the 314 lie in one spot, x 130 to 140 um and y 70 to 100 um, in the band between the bank rows at the west edge of bank 3's column (bank 3's SRAM spans x 132.5 to 149.2 um above it, bank 11's below). They are end-of-line keep-outs, shorts and spacing on M2 to M4, and shorts on M6. A trial of the round's repair and placement alone on the same inputs (P1) wrote the changed cells' places: 13 of the 274 new cells sit in that spot, all repeaters of the long nets in the band (``BUFx16f``, ``BUFx12f`` and ``BUFx24`` among them), six of them within 5 by 7 um.
+
+Both the held clock and the new repeaters were in round 1 too, whose route converged in 60 passes. What round 1 and the second round share is that every unchanged net follows the guides of its last route; the flow's own detailed route on a fresh global route (F13's, the same block before the repair) fell much faster: 1,324 and 315 violations after its fourth and fifth passes, against 4,367 and 2,138 in F24 and 2,896 and 1,248 in round 1. The new repeaters' nets get new guides, but the old nets' guides were laid for a block without those repeaters, so in that spot they may ask for tracks that the global route did not count; that is the reason taken for the next run, and it was not measured. F24 was stopped after its eleventh pass. The round now routes every net that it does not hold on a new global route (commit 27852cd), which is run F25.
