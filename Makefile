@@ -167,15 +167,15 @@ route: $(RESULTS)/5_route.odb
 
 # ECO AFTER ROUTING
 # Slew, capacitance, setup and hold are repaired on extracted parasitics, the changed cells legalized and
-# the block routed again along the unchanged nets' guides. Each round is a stage of its own, which reads
-# the previous round's layout, so that a further round starts from the last one. The first round routes
-# every net again; the second holds the clock nets as fixed shapes, with their wires as the first round
-# left them, and routes every data net again. Vt swaps follow on the layout of round ECO_ROUNDS, and the
-# final report takes theirs. The chain runs one round: the second round's detailed route had not
-# converged when its first run (F20) was stopped, and ``make signoff ECO_ROUNDS=2`` runs it. The detailed
-# router's result depends on its thread count, so each round keeps 14 threads, as the flow's routing
-# does. Setup repair works the total slack of the worst 10% of the failing endpoints, as after global
-# routing.
+# the block routed again. Each round is a stage of its own, which reads the previous round's layout, so
+# that a further round starts from the last one. The first round routes every net again, the unchanged
+# ones along their guides; the second holds the clock nets that reach M5 as fixed shapes, with their
+# wires as the first round left them, and routes every other net again on a new global route. Vt swaps
+# follow on the layout of round ECO_ROUNDS, and the final report takes theirs. The chain runs one round:
+# the second round's detailed route converged in run F25 but the router stopped on "out of memory"
+# before writing it, and ``make signoff ECO_ROUNDS=2`` runs it. The detailed router's result depends on its thread
+# count, so each round keeps 14 threads, as the flow's routing does. Setup repair works the total slack
+# of the worst 10% of the failing endpoints, as after global routing.
 .PHONY: eco
 ECO_ROUNDS          := 1
 ECO_CORES           := 14
@@ -192,8 +192,8 @@ $(eval $(call eco_round,1,$(RESULTS)/5_route.odb))
 
 # The second round extracts round 1's layout in a step that writes only the SPEF, since the extraction
 # rewrites the wires of the database that it reads, then repairs on it in a session that reads the layout
-# as written. Its database is kept only if a compare finds every clock net's wire and every unlisted cell
-# as round 1 left them.
+# as written. Its database is kept only if a compare finds every held clock net's wire and every unlisted
+# cell as round 1 left them.
 ECO_HELD_OBJECTS := $(FLOW_WORK)/objects/asap7/estuary_hc/$(FLOW_VARIANT)
 ECO_HELD_REPORTS := $(FLOW_WORK)/reports/asap7/estuary_hc/$(FLOW_VARIANT)
 $(RESULTS)/5_4_eco_2.odb: $(RESULTS)/5_4_eco_1.odb $(ECO_INPUTS) $(call hashed,flow/eco_clock_held.tcl flow/eco_held_compare.py)

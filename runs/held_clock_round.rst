@@ -137,3 +137,67 @@ The tree's last stage, from a balance buffer or a gate to its flops, runs on M2 
 The detailed route went as F22's had, 62,887, 21,721, 19,227, 4,367, 2,138, 1,091, 849, 645, 483, 354 and 314 violations after eleven passes, with the tenth and eleventh taking 4.3 and 5.8 minutes for 9.3 and 8.2 minutes of CPU. The marker reports show why. After the fifth pass 2,108 of 2,138 markers lie between data nets alone and 10 touch a held clock net; after the eleventh, 279 of the 314 lie in one spot, x 130 to 140 um and y 70 to 100 um, in the band between the bank rows at the west edge of bank 3's column (bank 3's SRAM spans x 132.5 to 149.2 um above it, bank 11's below). They are end-of-line keep-outs, shorts and spacing on M2 to M4, and shorts on M6. A trial of the round's repair and placement alone on the same inputs (P1) wrote the changed cells' places: 13 of the 274 new cells sit in that spot, all repeaters of the long nets in the band (``BUFx16f``, ``BUFx12f`` and ``BUFx24`` among them), six of them within 5 by 7 um.
 
 Both the held clock and the new repeaters were in round 1 too, whose route converged in 60 passes. What round 1 and the second round share is that every unchanged net follows the guides of its last route; the flow's own detailed route on a fresh global route (F13's, the same block before the repair) fell much faster: 1,324 and 315 violations after its fourth and fifth passes, against 4,367 and 2,138 in F24 and 2,896 and 1,248 in round 1. The new repeaters' nets get new guides, but the old nets' guides were laid for a block without those repeaters, so in that spot they may ask for tracks that the global route did not count; that is the reason taken for the next run, and it was not measured. F24 was stopped after its eleventh pass. The round now routes every net that it does not hold on a new global route (commit 27852cd), which is run F25.
+
+Run F25: a new global route for every routed net
+------------------------------------------------
+
+F25 is F24's build and checkout moved to 27852cd, from round 2 on, with the same command. Its repair gave F20's figures (278 cells changed; setup +0.2 ps, hold +5.0 ps and no slew miss on the estimate), its global route ran 15 extra iterations and ended with no overflow (1,556,654 um, against F20's 1,556,835 um), and the detailed route converged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+   * - F24, old guides, violations
+     - 62,887
+     - 21,721
+     - 19,227
+     - 4,367
+     - 2,138
+     - 1,091
+     - 849
+     - 645
+     - 483
+     - 354
+   * - F25, new guides, violations
+     - 55,726
+     - 15,039
+     - 13,252
+     - 1,284
+     - 190
+     - 50
+     - 36
+     - 31
+     - 31
+     - 0
+   * - flow's own route (F13), violations
+     - 56,925
+     - 15,159
+     - 12,376
+     - 1,324
+     - 315
+     - 118
+     - 82
+     - 63
+     - 63
+     - 36
+
+The ten passes took 27.8 minutes (5 h 23 min of CPU), and the route ended with 1,331,664 um of wire and 1,365,947 vias. The router then stopped the session before its post-processing, with the database not yet written:
+
+.. code-block:: text
+
+  [INFO DRT-0198] Complete detail routing.
+  [INFO DRT-0267] cpu time = 05:23:08, elapsed time = 00:27:49, memory = 24290.29 (MB), peak = 26972.84 (MB)
+
+  Error: out of memory.Signal 6 received
+
+The session held 24.3 GB and about 22 GB of the machine's 47 GB were free, and no other large job ran then. In round 1, whose route ended at 25.7 GB, the router's next line is its post-processing (DRT-0180), so the fault lies between the end of the passes and the writing of the routes into the database. Two things were new to this point of the router: special signal nets with pins (the held clock nets) and the per-pass marker reports (``-drc_report_iter_step``). F25 wrote no database, so it has no sign-off figures. The round now writes the database that the detailed route starts from (commit 05104b6), so that the route can be run alone on it, and run F26 repeats F25 without the per-pass reports.
