@@ -510,6 +510,24 @@ Each row is one flow run of ``estuary_hc`` at the slow corner (SS, 0.63 V, 100 C
      - 0
      - 0 router violations, 0 DRC markers
      - 15,596 of cells (as F14)
+   * - F24
+     - 228155d (F14's round 1)
+     - round 2 with the tree's last stage routed again, stopped in the detailed route
+     - +0.2 (estimate after repair)
+     - 0.0 (estimate)
+     - +5.0 (estimate)
+     - 0
+     - 314 router violations after 11 passes; no database written
+     - not read
+   * - F25
+     - 27852cd (F14's round 1)
+     - round 2 on a new global route; the router stopped on out of memory after its last pass
+     - +0.2 (estimate after repair)
+     - 0.0 (estimate)
+     - +5.0 (estimate)
+     - 0
+     - 0 router violations after 10 passes; no database written
+     - not read
 
 Up to P4, hold is read before the clock tree and without hold repair, so it only shows that hold repair will be needed. From P5 on, it is read after hold repair, with the fast corner alone loaded.
 
@@ -534,6 +552,8 @@ X1 is a trial of the repair after routing on F13's layout, and F14a and F14 copi
 F16a and F16 are copies of F14's build with a fresh checkout, through round 1 of the repair after routing with margins, both stopped; F16a is read on its estimate after repair, F16 on its estimate and its router log. F17 is F16's checkout on F14's round-1 layout through the Vt swaps and ``make signoff SIGNOFF_RECORD=1``, read as F2. F18 is a copy of F17's build with a fresh checkout at 7da97dd, through the rebuilt Vt-swap stage, ``make signoff SIGNOFF_RECORD=1`` and ``make handoff``, read as F2, and F19 the same build and checkout moved to 4d6a678, from the Vt-swap stage on. All five are in the run record "Margins in the round and Vt swaps after it".
 
 H1 to H3 are trials of a patch on F19's layout that held every unchanged net as fixed shapes, G0 a trial of the global router alone (record only), F20 a copy of F19's build with a fresh checkout at b311f50, through ``make signoff SIGNOFF_RECORD=1`` with two rounds, read on the round's estimate after repair and its router log, F22 the same build and checkout moved to 458a7e5, from round 2 on, and F21 a clean checkout of 5af9ec3 through ``make signoff SIGNOFF_RECORD=1``, stopped in its detailed route, whose databases through the first global route are F13's bit for bit; all are in the run record "A second round with the clock nets held".
+
+F24 is a copy of F19's build with a fresh checkout at 228155d, through round 2 alone (``make .../5_4_eco_2.odb ECO_ROUNDS=2``), read on the round's estimate after repair and its router log, and F25 the same build and checkout moved to 27852cd; both are in the run record "A second round with the clock nets held".
 
 F23 is a copy of F19's build with a fresh checkout at 4f3da59, from the Vt-swap stage on, with RVT loaded for the hold swaps, through ``make signoff SIGNOFF_RECORD=1`` and ``make handoff``, read as F2 (run record "Margins in the round and Vt swaps after it").
 
