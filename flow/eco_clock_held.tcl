@@ -404,6 +404,15 @@ if {$clock_nets > 0} {
     utl::error FLW 973 "$clock_nets clock nets changed by the repair; the round routes data nets only"
 }
 
+# PIN ACCESS
+# The router cannot write access points for the pins of a special net: run F25's route, and a trial on the
+# flow's gcd design with its clock nets held the same way, stopped in the router's access-point update
+# after the last pass (out of memory in F25, a segmentation fault in the trial). The access points are
+# therefore found here, before any net is held, and the detailed route takes them as they stand. For the
+# unchanged cells they are the first round's, to which the held clock wires were routed.
+pin_access
+lap "pin access"
+
 # HELD CLOCK NETS
 # Every held clock net keeps its wire, and its shapes become the net's special wiring, which the routers
 # take as fixed. Every other net is routed again along a new global route. Held to the guides of their
@@ -493,7 +502,7 @@ lap "clock nets held"
 # The detailed router result depends on its thread count, so the round keeps ECO_CORES threads, as the
 # first round does. The round's own pin-access and PDN settings are those of the first round, without
 # the PDN via repair, which would change the grid's special wiring.
-set route_args [list -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -verbose 1 -no_pin_access]
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args OR_K -or_k 1
