@@ -200,4 +200,17 @@ The ten passes took 27.8 minutes (5 h 23 min of CPU), and the route ended with 1
 
   Error: out of memory.Signal 6 received
 
-The session held 24.3 GB and about 22 GB of the machine's 47 GB were free, and no other large job ran then. In round 1, whose route ended at 25.7 GB, the router's next line is its post-processing (DRT-0180), so the fault lies between the end of the passes and the writing of the routes into the database. Two things were new to this point of the router: special signal nets with pins (the held clock nets) and the per-pass marker reports (``-drc_report_iter_step``). F25 wrote no database, so it has no sign-off figures. The round now writes the database that the detailed route starts from (commit 05104b6), so that the route can be run alone on it, and run F26 repeats F25 without the per-pass reports.
+The session held 24.3 GB and about 22 GB of the machine's 47 GB were free, and no other large job ran then. In round 1, whose route ended at 25.7 GB, the router's next line is its post-processing (DRT-0180), so the fault lies between the end of the passes and the writing of the routes into the database. Two things were new to this point of the router: special signal nets with pins (the held clock nets) and the per-pass marker reports (``-drc_report_iter_step``). F25 wrote no database, so it has no sign-off figures. The round now writes the database that the detailed route starts from (commit 05104b6), so that the route can be run alone on it.
+
+A trial on the flow's own gcd design (built with the stock flow to its routed database, trial S1) held its six clock nets the same way, took every other wire off, ran the global route and ``detailed_route``, and stopped at the same point, with the router's own stack:
+
+.. code-block:: text
+
+  [INFO DRT-0198] Complete detail routing.
+  Signal 11 received
+   2# odb::dbITerm::setAccessPoint(odb::dbMPin*, odb::dbAccessPoint*)
+   3# drt::io::Writer::updateDbAccessPoints(odb::dbBlock*, odb::dbTech*)
+   4# drt::io::Writer::updateDb(odb::dbDatabase*, drt::RouterConfiguration*, bool, bool)
+   5# drt::TritonRoute::endFR()
+
+So the router cannot write access points for the pins of a special net. Destroying the held nets' regular wires instead of detaching them, holding them as FIXED instead of ROUTED special wiring, or giving them the signal type SIGNAL each stopped the same way, and ``pin_access`` run after the nets were held stopped in the same update. ``detailed_route -no_pin_access`` on the database's own access points finished, and so did ``pin_access`` run before the nets were held followed by ``detailed_route -no_pin_access``, both with no violation. The round now finds the access points before it holds any net and routes with them as they stand (commit b8275be). For the unchanged cells they are the access points that round 1 found with the same cells and no held net, to which the held clock wires were routed. Run F26, a repeat of F25 without the per-pass reports, was stopped once the trial had shown the fault to be the router's, and run F27 is the round with this change.
