@@ -246,11 +246,13 @@ record_figures "repaired, estimated"
 # Every cell that kept its master, or changed only its Vt, is locked, so only new and resized cells move.
 set changed_cells {}
 set vt_swaps 0
+set vt_only {}
 dict for {name master} $cells_now {
     set routed_master [expr {[dict exists $cells_routed $name] ? [dict get $cells_routed $name] : ""}]
     if {$routed_master ne $master && [regsub {_[A-Z]+$} $routed_master ""] eq [regsub {_[A-Z]+$} $master ""]
             && [[[ord::get_db] findMaster $routed_master] getWidth] == [[[ord::get_db] findMaster $master] getWidth]} {
         incr vt_swaps
+        lappend vt_only $name
         set routed_master $master
     }
     if {$routed_master ne $master} {
@@ -474,7 +476,9 @@ foreach net [$block getNets] {
 }
 set handle [open $::env(OBJECTS_DIR)/${stem}_changes.txt w]
 puts $handle "# Cells and nets that round $round changed or routed again; every other net and cell is as round [expr {$round - 1}] left it."
-foreach name [lsort $changed_cells] {
+# A Vt-only change keeps the cell's place, but it is a change of the round all the same (run F27's
+# compare failed on 170 unlisted ones).
+foreach name [lsort [concat $changed_cells $vt_only]] {
     puts $handle "cell $name"
 }
 dict for {name master} $cells_routed {
