@@ -214,3 +214,33 @@ A trial on the flow's own gcd design (built with the stock flow to its routed da
    5# drt::TritonRoute::endFR()
 
 So the router cannot write access points for the pins of a special net. Destroying the held nets' regular wires instead of detaching them, holding them as FIXED instead of ROUTED special wiring, or giving them the signal type SIGNAL each stopped the same way, and ``pin_access`` run after the nets were held stopped in the same update. ``detailed_route -no_pin_access`` on the database's own access points finished, and so did ``pin_access`` run before the nets were held followed by ``detailed_route -no_pin_access``, both with no violation. The round now finds the access points before it holds any net and routes with them as they stand (commit b8275be). For the unchanged cells they are the access points that round 1 found with the same cells and no held net, to which the held clock wires were routed. Run F26, a repeat of F25 without the per-pass reports, was stopped once the trial had shown the fault to be the router's, and run F27 is the round with this change.
+
+Run F27: the round through its compare
+--------------------------------------
+
+F27 is F25's build and checkout moved to b8275be, from round 2 on. The pin-access step took 4.0 minutes, the global route 18.4 (15 extra iterations, no overflow, 1,570,287 um), and the detailed route 38.3, with no fault after its last pass; the round took 65.0 minutes and 26.4 GB. The route fell as F25's had at first (61,964, 9,713, 6,303, 811, 179, 71, 41 and 37 violations after eight passes) but held between 21 and 98 from the thirteenth pass on, and ended after 61 reported passes with 24, every one a "Rect Only" marker on M4 or M5 on the shapes of a held clock net alone (``clock_trunk_west_out``, ``clock_region_10_out`` and four others). Those shapes are round 1's wires, which F23's sign-off found without a routing violation, held as special wiring, where a via's enclosure and the wire it lands on are two overlapping rectangles. The round gives them back their regular wires entry for entry, so the markers do not describe the layout that it writes; the router was not asked to leave markers on fixed shapes out, and whether the routing check agrees is read from F27's sign-off below.
+
+The compare then failed:
+
+.. code-block:: text
+
+  nets compared: 846 held, 103384 in the list; cells compared: 109836 kept, 278 in the list (274 added)
+  FAIL: 170 unlisted cells changed master, place, orientation or status, among them ['_078456_', '_079070_', ...]
+
+The round lists the cells that it changed and places again, but not the 170 cells whose repair changed only their Vt and which keep their places. A trial script read both databases and found all 170 to be Vt-only changes of the same footprint in the same place, and none else. The round now lists them (commit 339f416). For F27, the compare was run by hand with those 170 cells added to the round's list, and passed; the database was then moved into place as the make rule does, and make went on from the Vt-swap stage. F27's round-2 database is therefore the round's as written, passed by a compare on a list that the round as committed now writes, but not by make itself.
+
+The Vt-swap stage on F27's round-2 layout read what the new global route had done to the nets that the repair had not changed:
+
+.. code-block:: text
+
+  func   before swaps   slow  setup  worst    -83.9 ps  TNS    -7484.1 ps
+  func   before swaps   slow  slew   pins over the limit 639
+  func   before swaps   fast  hold   worst      1.9 ps  TNS        0.0 ps
+  setup pass 1: 1531 cells swapped
+  drivers swapped for slew: 184
+  latest clock arrival at a register clock pin: 349.2 ps
+  func   after swaps    slow  setup  worst      2.8 ps  TNS        0.0 ps
+  func   after swaps    slow  slew   pins over the limit 533
+  func   after swaps    fast  hold   worst      2.2 ps  TNS        0.0 ps
+
+The repair had read no slew miss and +0.2 ps of setup on its estimate, with every unchanged net at its round-1 parasitics. Routed again on a new global route, those nets no longer keep their round-1 routes: the router ended with 1,370,122 um of wire against round 1's 1,332,646 um, 639 pins are over the slew limit against round 1's 168, and setup misses by 83.9 ps before the swaps. The latest register clock arrives at 349.2 ps against round 1's 345.4 ps, from the tree's last stage routed again. So a round that routes the unchanged nets on a new global route converges but undoes the repair that it was made for, and a round that keeps them on their old guides keeps the repair but stalls where the new repeaters crowd the band. What is left to try is between the two: old guides for the nets away from the repair's new cells, and a new global route only around them, or a repair of the round's own route in a further round.
