@@ -244,3 +244,19 @@ The Vt-swap stage on F27's round-2 layout read what the new global route had don
   func   after swaps    fast  hold   worst      2.2 ps  TNS        0.0 ps
 
 The repair had read no slew miss and +0.2 ps of setup on its estimate, with every unchanged net at its round-1 parasitics. Routed again on a new global route, those nets no longer keep their round-1 routes: the router ended with 1,370,122 um of wire against round 1's 1,332,646 um, 639 pins are over the slew limit against round 1's 168, and setup misses by 83.9 ps before the swaps. The latest register clock arrives at 349.2 ps against round 1's 345.4 ps, from the tree's last stage routed again. So a round that routes the unchanged nets on a new global route converges but undoes the repair that it was made for, and a round that keeps them on their old guides keeps the repair but stalls where the new repeaters crowd the band. What is left to try is between the two: old guides for the nets away from the repair's new cells, and a new global route only around them, or a repair of the round's own route in a further round.
+
+F27's sign-off (``make signoff ECO_ROUNDS=2 SIGNOFF_RECORD=1`` in its checkout, whose ``runs/signoff.csv`` was not taken into the project) passed slack in both modes (setup +2.8 ps, hold +2.2 ps), the clock checks, IR drop and power, and failed on the layout:
+
+.. code-block:: text
+
+  FAIL  lvs          6 of 7 items passed, 330 s
+        fail shorts: 30 shorts: _000625_ to _001891_ to _010079_ to _012101_, _004768_ to clock_quadrant_0_out, ...
+  FAIL  drc          3 of 10 items passed, 539 s
+        fail rule/M4.S.2: 6 of 'Min. horizontal spacing between M4 : 40nm' at (96.32, 146.41) in estuary_hc, ...
+  OPEN  electrical   1 of 13 items passed, 661 s
+        fail slew/func/SS: 533 pins over; worst _103294_/B1 0.8021 ns (at most 0.32), _104072_/B1 0.802 ns (at most 0.32)
+        fail capacitance/func/SS: 1 pins over; worst _124371_/Y 49.02 fF (at most 46.08)
+  PASS  slack        36 of 36 items passed, 663 s
+  PASS  clocks       13 of 13 items passed, 2103 s
+
+The router had reported no short, so the 30 shorts, some of them between a data net and a held clock net (``clock_quadrant_0_out``), and the spacing markers near x 259 um and x 96 to 96.4 um came with the clock wires given back or with access points that the router took as they stood; which of the two was not traced. F27 is not a candidate layout, and F23 stays the best.
