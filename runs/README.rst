@@ -528,6 +528,24 @@ Each row is one flow run of ``estuary_hc`` at the slow corner (SS, 0.63 V, 100 C
      - 0
      - 0 router violations after 10 passes; no database written
      - not read
+   * - F26
+     - 05104b6 (F14's round 1)
+     - a repeat of F25 without the per-pass reports, stopped in its repair
+     - not read
+     - not read
+     - not read
+     - not reached
+     - not reached
+     - not read
+   * - F27
+     - b8275be (F14's round 1)
+     - sign-off after round 2 (pin access before the hold) and the Vt swaps; compare run by hand
+     - +2.8
+     - 0
+     - +2.2 (func), +2.2 (shift)
+     - 0
+     - 24 router violations on held clock shapes; sign-off: 30 shorts, DRC markers in 7 rules
+     - not read
 
 Up to P4, hold is read before the clock tree and without hold repair, so it only shows that hold repair will be needed. From P5 on, it is read after hold repair, with the fast corner alone loaded.
 
@@ -553,7 +571,7 @@ F16a and F16 are copies of F14's build with a fresh checkout, through round 1 of
 
 H1 to H3 are trials of a patch on F19's layout that held every unchanged net as fixed shapes, G0 a trial of the global router alone (record only), F20 a copy of F19's build with a fresh checkout at b311f50, through ``make signoff SIGNOFF_RECORD=1`` with two rounds, read on the round's estimate after repair and its router log, F22 the same build and checkout moved to 458a7e5, from round 2 on, and F21 a clean checkout of 5af9ec3 through ``make signoff SIGNOFF_RECORD=1``, stopped in its detailed route, whose databases through the first global route are F13's bit for bit; all are in the run record "A second round with the clock nets held".
 
-F24 is a copy of F19's build with a fresh checkout at 228155d, through round 2 alone (``make .../5_4_eco_2.odb ECO_ROUNDS=2``), read on the round's estimate after repair and its router log, and F25 the same build and checkout moved to 27852cd; both are in the run record "A second round with the clock nets held".
+F24 is a copy of F19's build with a fresh checkout at 228155d, through round 2 alone (``make .../5_4_eco_2.odb ECO_ROUNDS=2``), read on the round's estimate after repair and its router log, F25 the same build and checkout moved to 27852cd, F26 moved to 05104b6 and stopped, and F27 moved to b8275be, through round 2, a compare run by hand, the Vt swaps and ``make signoff ECO_ROUNDS=2 SIGNOFF_RECORD=1``, read as F2; all are in the run record "A second round with the clock nets held".
 
 F23 is a copy of F19's build with a fresh checkout at 4f3da59, from the Vt-swap stage on, with RVT loaded for the hold swaps, through ``make signoff SIGNOFF_RECORD=1`` and ``make handoff``, read as F2 (run record "Margins in the round and Vt swaps after it").
 
