@@ -530,7 +530,7 @@ Each row is one flow run of ``estuary_hc`` at the slow corner (SS, 0.63 V, 100 C
      - not read
    * - F26
      - 05104b6 (F14's round 1)
-     - a repeat of F25 without the per-pass reports, stopped in its repair
+     - a repeat of F25 without the per-pass reports, stopped before its detailed route
      - not read
      - not read
      - not read
