@@ -259,4 +259,4 @@ F27's sign-off (``make signoff ECO_ROUNDS=2 SIGNOFF_RECORD=1`` in its checkout, 
   PASS  slack        36 of 36 items passed, 663 s
   PASS  clocks       13 of 13 items passed, 2103 s
 
-The router had reported no short, so the 30 shorts, some of them between a data net and a held clock net (``clock_quadrant_0_out``), and the spacing markers near x 259 um and x 96 to 96.4 um came with the clock wires given back or with access points that the router took as they stood; which of the two was not traced. F27 is not a candidate layout, and F23 stays the best.
+The routing check failed too (``SIGNOFF FAIL``: 23 passed; failed routing, drc and lvs; electrical open), with corner spacing on M2 to M5 and cut shorts on V2 and V3, each between a data net and a clock net (``clock_tap_104_out``, ``u_wb.beat_clk_split_15_near_1``, a port entry's ``entry_clk_split_1``). The router had reported none of these, so they came with the clock wires given back or with the access points that it took as they stood; which was not traced. One candidate is read from the round's script: the held shapes are taken from the wires' paths, and a wire's patch rectangles, which the router adds for minimum area, may not be among them, so the router would not have seen them. F27 is not a candidate layout, and F23 stays the best.
