@@ -55,6 +55,7 @@ module hc_fill (
   logic [5:0]  slot_tag_q [8];
   logic [1:0]  state_q [8][2];
   logic [3:0]  retries_q [8][2];
+  logic        answered_q [8][2];     // a beat for the read is in the check or send register
   logic [2:0]  start_slot;
   logic [7:0]  slot_failed;
   logic [7:0]  slot_finished;
@@ -184,7 +185,7 @@ module hc_fill (
 
   // Half states change on a start, a read sent, a beat retired from the
   // check register and a beat claimed from the send register. No two of
-  // them meet on one half.
+  // them meet on one half, since a half matches one beat per read.
   always_ff @(posedge clk) begin
     if (start_valid) begin
       state_q[start_slot][0] <= NEED;
@@ -205,6 +206,21 @@ module hc_fill (
       end else begin
         state_q[check_slot_q][check_half_q] <= FAILED;
       end
+    end
+  end
+
+  // A read counts as answered once a beat for it enters the check
+  // register, so a second beat for that half finds no read and is dropped.
+  always_ff @(posedge clk) begin
+    if (start_valid) begin
+      answered_q[start_slot][0] <= 1'b0;
+      answered_q[start_slot][1] <= 1'b0;
+    end
+    if (read_issue) begin
+      answered_q[read_slot][read_half] <= 1'b0;
+    end
+    if (pop && head_match) begin
+      answered_q[head_slot][head_half] <= 1'b1;
     end
   end
 
@@ -347,11 +363,11 @@ module hc_fill (
   end
 
   // A beat belongs to the acquire whose window it names and whose half
-  // read is out. Other beats are dropped.
+  // read is out and not yet answered. Other beats are dropped.
   always_comb begin
     for (int slot = 0; slot < 8; slot++) begin
       head_slot_hit[slot] = slot_valid_q[slot] & (slot_window_q[slot] == head_window)
-                          & (state_q[slot][head_half] == OUT);
+                          & (state_q[slot][head_half] == OUT) & ~answered_q[slot][head_half];
     end
   end
 
