@@ -33,8 +33,8 @@ reset            minimum length            what it does alone
 ``rst_core_n``   16 cycles of ``clk``      Empties the thread, window and packet-memory pipelines, frees every
                                            window, clears the error counters and their overflow flags, and sets
                                            the credit counters to their start values. A request accepted before
-                                           the reset gets at most one response, and none after the fourth cycle
-                                           after ``rst_core_n`` falls. While the core is in
+                                           the reset gets at most one response, and none is sampled after the
+                                           fifth rising edge of ``clk`` after the fall. While the core is in
                                            reset the register port stays up, but ``csr_awready``, ``csr_wready``
                                            and ``csr_arready`` are held low until the core leaves reset.
 ``rst_csr_n``    16 cycles of ``clk``      Resets the register port and its registers (``CONTROL`` returns to its
@@ -137,6 +137,8 @@ port                 width  dir  meaning
 
 A command is accepted at an edge where ``win_cmd_valid`` and ``win_cmd_ready`` are both high. Every accepted command gets exactly one response. Responses can return in a different order from the commands, and carry the tag and the window to tell them apart.
 
+The window controller takes accepted commands one at a time, in the order of acceptance. A release is taken only while fewer than four releases that passed the check still have beats to send, and the commands behind it wait. ``win_cmd_ready`` is low while two commands wait.
+
 Acquire
 ~~~~~~~
 
@@ -145,9 +147,9 @@ Acquire
 3. Each fill beat is checked as it lands (see Error correction). A beat with no error, or with single-bit errors only, is corrected and written into its eight banks. A beat with a double-bit error in any word is discarded and read again.
 4. When both halves have landed cleanly, the window becomes VALID and the response is OK with the window number.
 
-If no window is free when the acquire is accepted, the response is FULL, with window 0, and nothing else happens. A window that is filling or writing back is not free. A window freed by a response (release OK or acquire ERROR) is free for an acquire accepted after that response, and may or may not be free for one accepted in the same cycle.
+If no window is free when the acquire is taken, the response is FULL, with window 0, and nothing else happens. A window that is filling or writing back is not free. A window freed by a response (release OK or acquire ERROR) is free for an acquire taken after that response, which can be an acquire accepted before the response, and may or may not be free for one taken in the same cycle.
 
-A half is read again at most ``CONTROL.REREAD_LIMIT`` times (default 3). When a half fails once more after its last re-read, the acquire has failed: once no read of either half is outstanding, the response is ERROR with the window number and the window is freed. An acquire with limit 0 fails at its first double-bit error.
+A half is read again at most ``CONTROL.REREAD_LIMIT`` times (default 3). When a half fails once more after its last re-read, the acquire has failed: once no read of either half is outstanding, the response is ERROR with the window number and the window is freed. Once the acquire has failed, no further fill read is sent for it. An acquire with limit 0 fails at its first double-bit error.
 
 At most eight acquires are in flight at once. ``win_cmd_ready`` is low while eight are in flight.
 
@@ -156,7 +158,7 @@ Two acquires of one handle are allowed. Each gets its own window with its own co
 Release
 ~~~~~~~
 
-A release is accepted as a command like any other and is checked first. It is refused with BAD, and changes nothing, unless all of these hold:
+A release is accepted as a command like any other and is checked when it is taken. It is refused with BAD, and changes nothing, unless all of these hold:
 
 - the window is allocated in the free map,
 - the window is VALID and no earlier release of it has been accepted (a flag per window, set when the window becomes VALID and cleared when its release passes this check),
@@ -228,7 +230,7 @@ Every 64-bit word carries eight check bits of a Hsiao (72,64) code. Check bit j 
 
 The syndrome is the received check byte XOR the check byte computed from the received data. A zero syndrome is a clean word. A syndrome equal to a column is a single-bit error in that bit, which is corrected. Any other syndrome is a double-bit error, which cannot be corrected.
 
-Fills are checked as they land:
+Fills are checked as they land. A beat sampled at edge 0 passes the four-beat intake and is checked at an edge no later than edge 8, and the counts take its adds at the next edge, so by edge 9. A beat with a double-bit error is judged against the ``CONTROL.REREAD_LIMIT`` held in the cycle before its check edge.
 
 - Each word with a single-bit error is corrected in line and adds one to the corrected count. This includes errors in the check bits.
 - A beat with a double-bit error in any word is discarded, adds one to the uncorrected count (once for the beat, however many words failed), and is read again as the acquire describes. Its corrected words are not counted.
@@ -299,7 +301,7 @@ offset   name            access  reset      fields
                                             writing 1 clears the flag
 =======  ==============  ======  =========  ============================================================
 
-``STATUS`` reads 256 free windows, 16 read credits and 16 write credits when the slice is idle after a core reset. ``CONTROL`` is in the register domain and is reset by ``rst_csr_n``. The counts and flags are in the core domain and are reset by ``rst_core_n``. ``csr_irq`` is ``(OVERFLOW[0] and CORRECTED_IRQ_ENABLE) or (OVERFLOW[1] and UNCORRECTED_IRQ_ENABLE)``, registered in the register domain. A count that is cleared in the same cycle as an error adds is left at 0 or at 1 (order free). A register read returns the count at a point between the read's address being taken and its data being returned.
+``STATUS`` reads 256 free windows, 16 read credits and 16 write credits when the slice is idle after a core reset. ``CONTROL`` is in the register domain and is reset by ``rst_csr_n``. The counts and flags are in the core domain and are reset by ``rst_core_n``. ``csr_irq`` is ``(OVERFLOW[0] and CORRECTED_IRQ_ENABLE) or (OVERFLOW[1] and UNCORRECTED_IRQ_ENABLE)``, registered in the register domain. A count that is cleared in the same cycle as an error adds is left at 0 or at the amount added (order free). A register read returns the count at a point between the read's address being taken and its data being returned.
 
 A register access during a core reset waits: the ready signals are low until the core has left reset. A transfer that was taken before the core reset completes normally.
 

@@ -252,8 +252,8 @@ At the slow corner (SS, 0.63 V, 100 C) we plan an LVT gate at 15 to 25 ps, a flo
 path                               arithmetic (ps)                           left (ps)
 =================================  ========================================  ==========
 flop to flop                       833 - 25 uncertainty - 20 - 50            738
-stage A, flop to SRAM pin          833 - 25 - 50 SRAM setup - 50 - 40 lead   668
-stage B, SRAM read to flop         833 + 40 lead - 25 - 20 - 240             588
+stage A, flop to SRAM pin          833 - 25 - 50 SRAM setup - 50 - 15 lead   693
+stage B, SRAM read to flop         833 + 15 lead - 25 - 20 - 240             563
 =================================  ========================================  ==========
 
 The 5% late derate on cells and nets takes about 35 ps of a full 738 ps path. Stage B needs one 3:1 word mux, the byte merge and the half select after the SRAM data (about 8 gates, with the hits registered in A), which leaves over 350 ps (estimate). Within a column the skew between the SRAM pin and its registers can take up to 30 ps more from stage A or B. The longest crossbar path, from the lower row of column 0 to port 7, is about 280 um of wire plus a 16:1 select in one 738 ps stage, and the ring runs from station to station across about 290 um in one.
@@ -282,7 +282,7 @@ item                                       limit            plan
 =========================================  ===============  =========================================================
 insertion to every flop and SRAM pin       350 ps           trunk 80, tree to the taps 120, leaves 80, so about 280
 insertion in the register domain           420 ps           divider gate about 40 more, tree back to the west strip
-skew, SRAM pins included                   80 ps            registers within 40 (mean +/- 20), SRAM pins 40 +/- 10 early, so 70
+skew, SRAM pins included                   80 ps            registers within 40 (mean +/- 20), SRAM pins 15 +/- 10 early, so 45
 port registers from the mean arrival       41.7 ps          within 20
 clock pin slew at typical                  60 ps            ``BUFx12`` tree on M5 to M7
 =========================================  ===============  =========================================================
@@ -292,7 +292,7 @@ The port rule is sign-off's for ASAP7 (5% of the 833 ps period). We hold the reg
 Hold
 ~~~~
 
-Hold uncertainty is 10 ps on every clock, and the SRAM inputs need about 50 ps of hold (estimate, typical-only view). With the 40 ps lead an SRAM input needs only 50 + 10 - 40 = 20 ps of clock-to-Q and wire at the fast corner, which a flop gives unaided. Without the lead, the 16 x 74 bank inputs and 44 directory inputs would need about five buffers each, which is about 6,100 buffers or 450 um2. Hold buffers must stay under 10% of cell area, about 790 um2 at the planned 7,915 um2, or about 10,800 cells of ``BUFx2`` size (0.073 um2). The ring and thread ports have minimum delays of 0 ps, so their registers are kept on the safe side of the mean as the clock tree plan says.
+Hold uncertainty is 10 ps on every clock, and the SRAM inputs need about 50 ps of hold (estimate, typical-only view). With the 15 ps lead an SRAM input needs 50 + 10 - 15 = 45 ps of clock-to-Q and wire at the fast corner. The input register gives most of it, since ``SDFHx1`` at the fast corner drives 1.4 to 5.8 fF in 30 to 47 ps, and the hold repair adds buffers where the rest falls short. Without the lead the 16 x 74 bank inputs and 44 directory inputs would each need 15 ps more. Hold buffers must stay under 10% of cell area, about 790 um2 at the planned 7,915 um2, or about 10,800 cells of ``BUFx2`` size (0.073 um2). The ring and thread ports have minimum delays of 0 ps, so their registers are kept on the safe side of the mean as the clock tree plan says.
 
 IR drop
 ~~~~~~~
