@@ -153,25 +153,25 @@ Scan and test
 Floorplan
 ---------
 
-The die is 298 x 149 um with the long axis east-west, and the core is inset by 2 um on every side (see Sizes and margins). From north to south the core has five zones.
+The die is 324.4 x 164.4 um with the long axis east-west, and the core is 320.1 x 160.1 um, inset by 2.16 um on every side. The outline was fixed at RTL freeze (see Sizes and margins). From north to south the core has five zones.
 
 =====================  ===========  ==============================================================================
 zone                   height (um)  contents
 =====================  ===========  ==============================================================================
-north zone             27           port queues under their pins, bank arbiters above their columns, response registers
+north zone             33.9         port queues under their pins, bank arbiters above their columns, response registers
 upper bank row         42           banks 0 to 7, one per column, channels with bank logic
-ring band              20           ring repeaters, clock trunk and spine, window control at the east end
+ring band              25.0         ring repeaters, clock trunk and spine, window control at the east end
 lower bank row         42           banks 8 to 15 under banks 0 to 7, directory at the east end
-south zone             14           packet-memory registers, word k under column k, fill and write-back control
+south zone             17.3         packet-memory registers, word k under column k, fill and write-back control
 =====================  ===========  ==============================================================================
 
-- Column k (0 to 7) is 31 um wide. It holds a 14.28 um channel on the west side for bank logic and hold buffers, then the macro. The eight columns start 16 um from the west core edge and end at 264 um.
-- The west strip (16 um) holds ring station ``u_ring_west`` next to the ring pins, the register domain, the reset synchronizers and the scan ends. The directory with the window control sits at the east end of the lower row and band, so both banks of a column stay over their packet-memory word. ``u_ring_east`` has an exclusive region of its own, 18 um wide, at the east edge of the upper bank row, which the banks and the directory leave free.
+- Column k (0 to 7) is 33.9 um wide. It holds a 17.2 um channel on the west side for bank logic and hold buffers, then the macro. The eight columns start 11.5 um from the west core edge and end at 282.5 um. The directory's column follows, 26.1 um wide, and leaves an east strip of 11.5 um.
+- The west strip (11.5 um) holds ring station ``u_ring_west`` next to the ring pins, the register domain, the reset synchronizers and the scan ends. The directory with the window control sits at the east end of the lower row and band, so both banks of a column stay over their packet-memory word. ``u_ring_east`` has an exclusive region of its own, 18 um wide, at the east edge of the upper bank row, which the banks and the directory leave free.
 - Global placement keeps neither station at its edge: the ring's wire length is the same wherever the flops sit, and in run F2 both stations' flops spread from the west edge to the middle, so that the long wire fell on the output stage, which has only the period less its port budget (-85.5 ps at the slow corner in F2's sign-off). Run F3 moved each bit's west flop to its ``ring_in`` pin and its east flop to its ``ring_out`` pin after global placement, in columns 6 um wide, which took the output group's worst placement slack from 29.6 to 188.9 ps; but global routing then overflowed at 67 places, all within 22 um of the east edge, where the 545 east flops, their port stages and the pins crowd the channel east of the directory. That script is not in the flow. A second form packed the east station into the band's east end and overflowed 6,158 times around the window control (run record "Second full run"). The third form, trial E3, puts the east station in its region above the directory column and spreads the ring pins over 104 um of each side edge; it routed globally without overflow, and on the estimate after the tree the ring outputs' worst slack rose from 24.4 to 174.0 ps (run record "Closure after the second full run").
 - SEC-DED decoders and encoders sit in the lower channels, next to the pins that they serve.
 - The crossbars fan out east and west in the north zone on M4 and M6 and go down the columns on M5 and M7.
 - The ring uses the band's M4 and M6 tracks and also M6 over both bank rows, which the SRAMs leave free (they block only M1 to M4).
-- Every macro is R0 (pins west), placed by a script that finds it by name, on the placement grid, with a 1 um halo. Each channel keeps 12.28 um of rows.
+- Every macro is R0 (pins west), placed by a script that finds it by name, on the placement grid, with a 1 um halo. Each channel keeps 15.2 um of rows.
 - Each bank row sits on the nearest placement row at which the SRAMs' signal pins (24 nm squares on M4) are centred on M4 tracks. In run F1 the upper row at 85.86 um left every pin of banks 0 to 7 half a track off, and detailed routing found no path to ten of them (DRT-0255); the row is now at 86.40 um, and the lower row at 19.44 um was already aligned.
 - Sign-off requires every cell within 30 um of a tap along both of its wells. Every row segment, including each channel segment beside a macro, must hold a tap. The floorplan check counts taps by query after the tap step, and the script adds taps where the stock step leaves a segment without one.
 
@@ -218,14 +218,10 @@ Sizes and margins
 Area and outline
 ~~~~~~~~~~~~~~~~
 
-These figures are a plan estimate. The trial synthesis cell area replaces them before the outline is fixed at RTL freeze.
+The outline is fixed at RTL freeze. The cells and macros then took 23,563 um2 after the scan swap, of which 11,611 um2 are the macros (16 x 16.72 x 42 um for the banks, 8.93 x 42 um for the directory), so at 46% starting utilization and 2:1 the core is 320.1 x 160.1 um (51,253 um2) and the die 324.4 x 164.4 um, with the core inset by 2.16 um. Cells added after the freeze raise the utilization.
 
-- The cells take 11,000 flops x 0.365 um2 = 4,015 um2 and 39,000 other cells x 0.1 um2 = 3,900 um2, which gives 7,915 um2.
-- The macros take 16 x 16.72 x 42 um = 11,236 um2 for the banks and 8.93 x 42 um = 375 um2 for the directory, which gives 11,611 um2.
-- At 46% starting utilization the core needs 19,526 / 0.46 = 42,448 um2, which is 291.4 x 145.7 um at 2:1.
-- We take a 2:1 die of 298 x 149 um. With a 2 um core margin the core is 294 x 145 um (42,630 um2, 45.8%), snapped to the site grid by the floorplan script.
-- Each 1,000 flops more adds about 790 um2 of core at 46%, or about 1.4 um of height and 2.7 um of width.
-- The strips and columns fill 16 + 8 x 31 + 30 = 294 um across, and the zones 14 + 42 + 20 + 42 + 27 = 145 um in height.
+- The floorplan script derives the zones and columns from the core outline and the macro sizes. The bank rows take 2 x 42 um, and the rest of the height is shared 28 : 20 : 14 between the north zone, the ring band and the south zone, with each bank row then moved to the nearest placement row that puts the SRAM pins on M4 tracks. This gives 33.9 + 42 + 25.0 + 42 + 17.3 = 160.1 um.
+- Across, each strip takes 3.6% of the core width and the nine columns share the rest, so the strips and columns fill 11.5 + 8 x 33.9 + 26.1 + 11.5 = 320.1 um.
 
 Pins per edge
 ~~~~~~~~~~~~~
@@ -235,13 +231,13 @@ Pins on the north and south edges go on M5, and on the west and east edges on M4
 =====  ===========  ======  =====  ==============  =========  ==================================
 edge   length (um)  tracks  pins   pin pitch (um)  span (um)  share of the edge
 =====  ===========  ======  =====  ==============  =========  ==================================
-north  298          6,208   835    0.192           160.3      81% of the middle two thirds
-south  298          6,208   1,225  0.096           117.6      39% (8 groups of 13.8 and 7.0)
-west   149          3,104   682    0.096, 0.192    117.6      79% (ring 104.4 at 0.192)
-east   149          3,104   545    0.192           104.4      70%
+north  324.4        6,759   835    0.240, 0.288    213.2      the middle two thirds
+south  324.4        6,759   1,225  0.240, 0.192    307.2      95% (9 groups, word k under column k)
+west   164.4        3,425   682    0.192, 0.336    157.7      96% (ring 104.4 at 0.192)
+east   164.4        3,425   545    0.192           104.4      64%
 =====  ===========  ======  =====  ==============  =========  ==================================
 
-The west edge carries 545 ring pins, 100 register-port pins and 37 clock, reset and test pins. A 20 um band alone would hold only 416 tracks at one pin a track, so the ring pins spread over 104.4 um centred on the band, at four tracks' pitch. At two tracks' pitch (52.3 um) the 545 wires met the east edge within 52 um and overflowed global routing there (run F3).
+The west edge carries 545 ring pins, 100 register-port pins and 37 clock, reset and test pins. A 25.0 um band alone would hold only 520 tracks at one pin a track, so the ring pins spread over 104.4 um centred on the band, at four tracks' pitch. At two tracks' pitch (52.3 um) the 545 wires met the east edge within 52 um and overflowed global routing there (run F3).
 
 Stage budgets
 ~~~~~~~~~~~~~
@@ -292,7 +288,7 @@ The port rule is sign-off's for ASAP7 (5% of the 833 ps period). We hold the reg
 Hold
 ~~~~
 
-Hold uncertainty is 10 ps on every clock, and the SRAM inputs need about 50 ps of hold (estimate, typical-only view). With the 15 ps lead an SRAM input needs 50 + 10 - 15 = 45 ps of clock-to-Q and wire at the fast corner. The input register gives most of it, since ``SDFHx1`` at the fast corner drives 1.4 to 5.8 fF in 30 to 47 ps, and the hold repair adds buffers where the rest falls short. Without the lead the 16 x 74 bank inputs and 44 directory inputs would each need 15 ps more. Hold buffers must stay under 10% of cell area, about 790 um2 at the planned 7,915 um2, or about 10,800 cells of ``BUFx2`` size (0.073 um2). The ring and thread ports have minimum delays of 0 ps, so their registers are kept on the safe side of the mean as the clock tree plan says.
+Hold uncertainty is 10 ps on every clock, and the SRAM inputs need about 50 ps of hold (estimate, typical-only view). With the 15 ps lead an SRAM input needs 50 + 10 - 15 = 45 ps of clock-to-Q and wire at the fast corner. The input register gives most of it, since ``SDFHx1`` at the fast corner drives 1.4 to 5.8 fF in 30 to 47 ps, and the hold repair adds buffers where the rest falls short. Without the lead the 16 x 74 bank inputs and 44 directory inputs would each need 15 ps more. Hold buffers must stay under 10% of cell area, about 1,200 um2 of the freeze's 11,952 um2 of cells, or about 16,000 cells of ``BUFx2`` size (0.073 um2). The ring and thread ports have minimum delays of 0 ps, so their registers are kept on the safe side of the mean as the clock tree plan says.
 
 IR drop
 ~~~~~~~
