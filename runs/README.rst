@@ -624,5 +624,8 @@ RTL changes after the freeze:
    * - 35521f8
      - the last response-tracking stage holds the bank as a one-hot select
      - run F7's worst setup class, from ``track_valid[3]`` through the select decoder into the response crossbar (-63.5 ps, run record "Repair after routing")
+   * - 0d38092
+     - a fill read counts as answered once a beat for it enters the check register, so a second beat for the same window and half is dropped
+     - a second beat for a half whose first beat was still in the check or send register matched the same read and was checked, counted and written like the first, where the Interface specification (Packet memory) drops a beat that answers no read; the ecc run's second-beat sequence fails without it
 
 At 19700b1 (run F7) synthesis gives 82,975 cells (18,846 flops) and 23,200 um2 with the SRAMs, against 75,089 cells and about 22,100 um2 at the freeze, and the cells and SRAMs after the scan swap take 49% of the core (floorplan log of run F7), where the freeze's took 46%.

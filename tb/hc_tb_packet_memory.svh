@@ -28,6 +28,7 @@ typedef struct {
   bit double_error;
   int single_errors;
   longint ready_edge;
+  bit timed;           // goes out at exactly ready_edge
 } pm_beat_t;
 
 typedef struct {
@@ -47,6 +48,7 @@ class hc_packet_memory;
   pm_beat_t beats [$];
   pm_write_t writes [$];
   longint read_credit_due [$];
+  int reads_open [int];             // window*2+half -> reads that no beat has answered yet
 
   int fill_credits;
   int slice_read_credits;
@@ -54,6 +56,7 @@ class hc_packet_memory;
   longint beat_counter;
   longint reads_taken;
   longint fill_beats_sent;
+  longint unanswering_beats;
   longint writeback_beats;
 
   bit drove_fill;
@@ -77,6 +80,7 @@ class hc_packet_memory;
   int double_pct;
   inject_e plan [longint][$];
   int extra_delay [longint];
+  longint beat_edge [longint];      // edge at which the beat for the next read of a packet half goes out
 
   hc_window_table window_table;
   hc_command_agent commands;
@@ -92,6 +96,7 @@ class hc_packet_memory;
     beat_counter = 0;
     reads_taken = 0;
     fill_beats_sent = 0;
+    unanswering_beats = 0;
     writeback_beats = 0;
     drove_fill = 0;
     drove_read_credit = 0;
@@ -155,6 +160,30 @@ class hc_packet_memory;
     plan[key_of(handle, half)].push_back(kind);
   endfunction
 
+  // A beat for a window and half that answers no read, sent at exactly edge
+  // at_edge on a fill credit like any other. Every 32-bit word differs from
+  // the packet's, and the check bytes are correct unless kind injects errors.
+  function void add_unanswering_beat(int window, int half, logic [23:0] handle, inject_e kind, longint at_edge);
+    pm_beat_t beat;
+    logic [31:0] mask;
+    beat.window = window;
+    beat.half = half;
+    beat.handle = handle;
+    beat.clean = stored_data(key_of(handle, half));
+    for (int i = 0; i < 16; i++) begin
+      do
+        mask = $urandom();
+      while (mask == 32'h0);
+      beat.clean[i*32 +: 32] = beat.clean[i*32 +: 32] ^ mask;
+    end
+    beat.data = beat.clean;
+    beat.ecc = hsiao_encode_beat(beat.clean);
+    inject(kind, beat);
+    beat.ready_edge = at_edge;
+    beat.timed = 1;
+    beats.push_back(beat);
+  endfunction
+
   // Packet memory is reset with the slice: it drops what it holds for the
   // slice and restores its credit counts. Writes already taken are kept.
   function void reset();
@@ -164,6 +193,8 @@ class hc_packet_memory;
     reads.delete();
     beats.delete();
     read_credit_due.delete();
+    reads_open.delete();
+    beat_edge.delete();
     fill_credits = 4;
     slice_read_credits = 16;
     slice_write_credits = 16;
@@ -246,6 +277,12 @@ class hc_packet_memory;
     beat.data = beat.clean;
     beat.ecc = hsiao_encode_beat(beat.clean);
     beat.ready_edge = next_edge + $urandom_range(0, 1);
+    beat.timed = 0;
+    if (beat_edge.exists(key)) begin
+      beat.ready_edge = beat_edge[key];
+      beat.timed = 1;
+      beat_edge.delete(key);
+    end
 
     // Stale data reach a fill only if a release answered OK before its beats were stored.
     acquire = window_table.acquire_of[read.window];
@@ -317,12 +354,24 @@ class hc_packet_memory;
     end
 
     // FILL BEATS
+    // A timed beat goes ahead of the others, and fails the run if it cannot
+    // go out at its edge.
+    pick = -1;
+    foreach (beats[i])
+      if (beats[i].timed && beats[i].ready_edge <= next_edge && (pick < 0 || beats[i].ready_edge < beats[pick].ready_edge))
+        pick = i;
+    if (pick >= 0 && (fill_credits == 0 || beats[pick].ready_edge != next_edge))
+      bench_fail($sformatf("fill beat of window %0d half %0d timed for edge %0d not sent then (%0d fill credits at edge %0d)",
+                           beats[pick].window, beats[pick].half, beats[pick].ready_edge, fill_credits, next_edge));
     if (fill_credits > 0) begin
-      foreach (beats[i])
-        if (beats[i].ready_edge <= next_edge)
-          candidates.push_back(i);
-      if (candidates.size() != 0) begin
-        pick = reorder ? candidates[$urandom_range(0, candidates.size() - 1)] : candidates[0];
+      if (pick < 0) begin
+        foreach (beats[i])
+          if (!beats[i].timed && beats[i].ready_edge <= next_edge)
+            candidates.push_back(i);
+        if (candidates.size() != 0)
+          pick = reorder ? candidates[$urandom_range(0, candidates.size() - 1)] : candidates[0];
+      end
+      if (pick >= 0) begin
         driven_beat = beats[pick];
         beats.delete(pick);
         fill_credits--;
@@ -353,10 +402,20 @@ class hc_packet_memory;
     pm_write_t write;
     longint key;
     int limit;
+    int slot;
     limit = registers.reread_limit();
 
     // BEAT TAKEN BY THE SLICE
-    if (drove_fill) begin
+    // A beat answers a read of its window and half that no earlier beat has
+    // answered. One that answers none must be dropped, so the model never sees it.
+    slot = driven_beat.window * 2 + driven_beat.half;
+    if (drove_fill && (!reads_open.exists(slot) || reads_open[slot] == 0)) begin
+      trace(driven_beat.window, $sformatf("fill half %0d handle %h double %0d singles %0d answers no read",
+                                          driven_beat.half, driven_beat.handle, driven_beat.double_error,
+                                          driven_beat.single_errors));
+      unanswering_beats++;
+    end else if (drove_fill) begin
+      reads_open[slot]--;
       trace(driven_beat.window, $sformatf("fill half %0d handle %h double %0d singles %0d", driven_beat.half,
                                           driven_beat.handle, driven_beat.double_error, driven_beat.single_errors));
       window_table.fill_landed(driven_beat.window, driven_beat.half, driven_beat.clean, driven_beat.double_error,
@@ -392,6 +451,8 @@ class hc_packet_memory;
       reads_taken++;
       trace(int'(rd_window), $sformatf("fill read half %0d handle %h", rd_half, rd_handle));
       window_table.fill_read(int'(rd_window), int'(rd_half), rd_handle, limit);
+      slot = int'(rd_window) * 2 + int'(rd_half);
+      reads_open[slot] = reads_open.exists(slot) ? reads_open[slot] + 1 : 1;
       read.handle = rd_handle;
       read.half = int'(rd_half);
       read.window = int'(rd_window);

@@ -1239,6 +1239,214 @@
     csr_expect(address);
   endtask
 
+  // A second beat for an answered read. Half `half` of an acquire gets its
+  // clean beat at edge 0 and a second beat at edge `delay`, with other data
+  // and either correct check bytes or a double-bit error, and the other half's
+  // beat goes out at edge `other_at`. The second beat answers no read, so the
+  // slice must drop it: the acquire answers OK after one read of each half,
+  // the window holds the first beats' words, the counts stay and the dropped
+  // beat's fill credit comes back. Cases overlap: the next acquire goes in
+  // while the beats of the last one go out, and the words and counts of a
+  // case are read while the next ones fill.
+  typedef struct {
+    string what;
+    int half;
+    int delay;
+    bit double_error;
+    int other_at;
+    int parity;
+    logic [23:0] handle;
+    int command_id;
+    int window;
+    longint last_edge;
+    hc_acquire acquire;
+    int read_ids [WORDS];
+    int count_ids [2];
+  } second_beat_case_t;
+
+  // The acquire goes in with its reads held, so that its beats can be timed.
+  task automatic second_beat_start(int half, int delay, bit double_error, int other_at, int parity,
+                                   output second_beat_case_t entry);
+    string kind;
+    kind = "clean";
+    if (double_error)
+      kind = "double-error";
+    entry.half = half;
+    entry.delay = delay;
+    entry.double_error = double_error;
+    entry.other_at = other_at;
+    entry.parity = parity;
+    entry.what = $sformatf("half %0d with a %s second beat %0d cycles after its first and half %0d at cycle %0d, parity %0d",
+                           half, kind, delay, 1 - half, other_at, parity);
+    entry.handle = next_handle();
+    entry.window = -1;
+    entry.acquire = null;
+    note(entry.what);
+    packet_memory.hold_reads = 1;
+    entry.command_id = commands.push_acquire(entry.handle, commands.fresh_tag());
+  endtask
+
+  // Once both reads are out, the first beat goes at the next edge of the
+  // case's parity, and every beat of the case is timed from it.
+  task automatic second_beat_time(inout second_beat_case_t entry);
+    int waited;
+    longint first_edge;
+    waited = 0;
+    while (packet_memory.reads.size() < 2 && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (packet_memory.reads.size() != 2 || packet_memory.reads[0].handle != entry.handle
+        || packet_memory.reads[1].handle != entry.handle) begin
+      bench_fail($sformatf("%s: %0d fill reads out after %0d cycles, expected the two of handle %h", entry.what,
+                           packet_memory.reads.size(), waited, entry.handle));
+      packet_memory.hold_reads = 0;
+      return;
+    end
+    entry.window = packet_memory.reads[0].window;
+    entry.acquire = acquire_with_handle(entry.handle);
+    first_edge = edge_count + 1 + (entry.other_at < 0 ? -entry.other_at : 0);
+    if (first_edge % 2 != entry.parity)
+      first_edge++;
+    entry.last_edge = first_edge + (entry.delay > entry.other_at ? entry.delay : entry.other_at);
+    packet_memory.beat_edge[hc_packet_memory::key_of(entry.handle, entry.half)] = first_edge;
+    packet_memory.beat_edge[hc_packet_memory::key_of(entry.handle, 1 - entry.half)] = first_edge + entry.other_at;
+    packet_memory.add_unanswering_beat(entry.window, entry.half, entry.handle,
+                                       !entry.double_error ? INJECT_NONE
+                                       : entry.delay % 2 == 0 ? INJECT_DOUBLE_ONLY : INJECT_DOUBLE_CHECK,
+                                       first_edge + entry.delay);
+    packet_memory.hold_reads = 0;
+    while (packet_memory.reads.size() != 0)
+      @(posedge clk);
+  endtask
+
+  // The acquire must answer OK, and once its beats have gone out all four
+  // fill credits must come back, the dropped beat's among them. The words
+  // are read from eight cycles after the last beat, when a second beat taken
+  // by mistake would have reached the banks.
+  task automatic second_beat_landed(inout second_beat_case_t entry);
+    if (entry.window < 0)
+      return;
+    wait_command(entry.command_id);
+    expect_status(entry.what, commands.result_status[entry.command_id], STATUS_OK);
+    wait_until_edge(entry.last_edge);
+    while (edge_count < entry.last_edge + 16 && packet_memory.fill_credits != 4)
+      @(posedge clk);
+    if (packet_memory.fill_credits != 4)
+      bench_fail($sformatf("%s: %0d of 4 fill credits back 16 cycles after the last beat", entry.what,
+                           packet_memory.fill_credits));
+    for (int o = 0; o < WORDS; o++)
+      entry.read_ids[o] = threads.push(o % PORTS, 0, entry.window, o, 32'h0, 4'h0, entry.last_edge + 8);
+    entry.count_ids[0] = csr.push_read(REG_CORRECTED);
+    entry.count_ids[1] = csr.push_read(REG_UNCORRECTED);
+  endtask
+
+  // Whether the words and counts of a case have all been read.
+  function automatic bit second_beat_read(second_beat_case_t entry);
+    if (entry.window < 0)
+      return 1;
+    foreach (entry.read_ids[o])
+      if (!threads.result_done.exists(entry.read_ids[o]))
+        return 0;
+    foreach (entry.count_ids[which])
+      if (!csr.result_done.exists(entry.count_ids[which]) && !csr.result_dropped.exists(entry.count_ids[which]))
+        return 0;
+    return 1;
+  endfunction
+
+  // Every word must be the first beats', neither count may have moved and
+  // each half must have had one read. Then the window is released.
+  task automatic second_beat_check(second_beat_case_t entry, output int release_id);
+    logic [31:0] data;
+    logic [31:0] expected;
+    release_id = -1;
+    if (entry.window < 0)
+      return;
+    for (int o = 0; o < WORDS; o++) begin
+      wait_thread(entry.read_ids[o]);
+      data = threads.result_data[entry.read_ids[o]];
+      expected = packet_memory.golden_data(entry.handle, o / 16)[(o % 16)*32 +: 32];
+      if (data != expected)
+        bench_fail($sformatf("%s: offset %0d of window %0d reads %h, the first beat holds %h", entry.what, o,
+                             entry.window, data, expected));
+    end
+    for (int which = 0; which < 2; which++) begin
+      wait_csr(entry.count_ids[which]);
+      data = csr.result_data.exists(entry.count_ids[which]) ? csr.result_data[entry.count_ids[which]] : 32'hffff_ffff;
+      if (data[31:8] != 0 || !counters.count_agrees(which, data[7:0]))
+        bench_fail($sformatf("%s: %s reads %h, expected %h", entry.what, which == 0 ? "CORRECTED" : "UNCORRECTED",
+                             data, counters.count_of(which)));
+      else
+        counters.settle_count(which, data[7:0]);
+    end
+    if (entry.acquire == null || entry.acquire.reads[0] != 1 || entry.acquire.reads[1] != 1)
+      bench_fail($sformatf("%s: fill reads of window %0d are %0d of half 0 and %0d of half 1, expected one each",
+                           entry.what, entry.window, entry.acquire == null ? -1 : entry.acquire.reads[0],
+                           entry.acquire == null ? -1 : entry.acquire.reads[1]));
+    release_id = commands.push_release(entry.window, commands.window_tag[entry.window]);
+  endtask
+
+  // The second beat comes 1 to 6 cycles after the first, for either half,
+  // clean and with a double error. The other half's beat goes just before
+  // the first beat, just before the second, and 1, 2, 3 and 6 cycles after
+  // the second. One fill port carries one beat a cycle, so the slots just
+  // before and just after the second beat stand for its own cycle. Fill
+  // claims of a half go only in every second cycle (Design plan, Thread
+  // access pipeline), so every case runs with the first beat at an even and
+  // at an odd edge.
+  task automatic second_beats();
+    second_beat_case_t current;
+    second_beat_case_t filling;
+    second_beat_case_t landed [$];
+    bit have_filling;
+    int others [$];
+    int release_ids [$];
+    int release_id;
+    int delay_min;
+    int delay_max;
+    have_filling = 0;
+    delay_min = packet_memory.read_delay_min;
+    delay_max = packet_memory.read_delay_max;
+    packet_memory.read_delay_min = 1;
+    packet_memory.read_delay_max = 1;
+    for (int double_error = 0; double_error < 2; double_error++)
+      for (int half = 0; half < 2; half++)
+        for (int delay = 1; delay <= 6; delay++) begin
+          others = '{-1, delay + 1, delay + 2, delay + 3, delay + 6};
+          if (delay > 1)
+            others.push_back(delay - 1);
+          foreach (others[i])
+            for (int parity = 0; parity < 2; parity++) begin
+              second_beat_start(half, delay, double_error[0], others[i], parity, current);
+              if (have_filling) begin
+                second_beat_landed(filling);
+                landed.push_back(filling);
+              end
+              second_beat_time(current);
+              filling = current;
+              have_filling = 1;
+              while (landed.size() != 0 && (landed.size() > 4 || second_beat_read(landed[0]))) begin
+                second_beat_check(landed.pop_front(), release_id);
+                release_ids.push_back(release_id);
+              end
+            end
+        end
+    second_beat_landed(filling);
+    landed.push_back(filling);
+    while (landed.size() != 0) begin
+      second_beat_check(landed.pop_front(), release_id);
+      release_ids.push_back(release_id);
+    end
+    foreach (release_ids[i]) begin
+      if (release_ids[i] < 0)
+        continue;
+      wait_command(release_ids[i]);
+      expect_status("release after a second beat", commands.result_status[release_ids[i]], STATUS_OK);
+    end
+    packet_memory.read_delay_min = delay_min;
+    packet_memory.read_delay_max = delay_max;
+  endtask
+
   task automatic test_ecc();
     logic [23:0] handle;
     int window;
@@ -1403,6 +1611,10 @@
     wind_down();
     packet_memory.single_pct = 0;
     packet_memory.double_pct = 0;
+    check_quiet();
+
+    note("Second beats for answered reads");
+    second_beats();
     check_quiet();
   endtask
 
