@@ -3,7 +3,7 @@ Integration notes
 
 estuary_hc is one header-cache slice of the network processor, one flat block on ASAP7 at 1.2 GHz (833 ps). Its die is 324.432 x 164.430 um, with 16 ``fakeram_256x64`` banks in two rows of eight and the ``fakeram7_256x34`` directory at the east end of the lower row. The chip places eight slices side by side. The 544-bit packet ring leaves each slice on its east edge and enters the next one on its west edge, packet memory lies under the south edge, and the thread and window ports come in on the north edge. These notes give the chip team what the block expects of its neighbours and what it hands over.
 
-Every figure below comes from run F23 at commit 4f3da59, the best layout so far (run record "Margins in the round and Vt swaps after it"), unless it names another source. F23 is F13's layout (commit 22dfcb1) after one round of the repair after routing (run F14, commit 3e1b407) and the Vt swaps after it, which change 868 cells' masters, two of them balance buffers of the clock tree and 19 of them to RVT, and no wire or place. F23 is not signed off: its slew misses are listed under Known limits. Release 1.0 (commit 982eafd, run F11) is not signed off either. The generated tables below were written from F23's final database.
+Every figure below comes from run F28, unless it names another source (run record "A clean run after the fill intake mend"). F28 built the block from a clean checkout of commit 0d38092 through ``make signoff``, with one round of the repair after routing and the Vt swaps after it, and ``make handoff`` then ran on its final database. F28 is not signed off: its slew misses are listed under Known limits. Release 1.0 (commit 982eafd, run F11) is an older RTL and is not signed off either. The generated tables below were written from F28's final database.
 
 Hand-off files
 --------------
@@ -18,7 +18,7 @@ Hand-off files
    * - ``estuary_hc.gds``
      - the final GDS as the flow streamed it. The fakeram cells are empty, since the kit gives the SRAMs as abstracts only.
    * - ``estuary_hc.v``
-     - the final netlist with scan inserted (18,942 ``SDFHx1`` flops on 16 chains and three lockup latches), without fill or tap cells
+     - the final netlist with scan inserted (18,958 ``SDFHx1`` flops on 16 chains and three lockup latches), without fill or tap cells
    * - ``estuary_hc_slow.spef``, ``estuary_hc_typical.spef``, ``estuary_hc_fast.spef``
      - parasitics of the routed block. The platform has one set of extraction rules, so the three files are copies of one extraction (the flow's, with the platform's OpenRCX rules) and are identical. Each is named for the corner at which it is read.
    * - ``estuary_hc_func_CORNER.sdc``, ``estuary_hc_shift_CORNER.sdc``
@@ -55,7 +55,7 @@ Clocks
      - 10 ns
      - every flop while ``test_mode`` is 1
 
-The chip gives every slice's ``clk`` pin the same clock. ``csr_clk`` is made inside the block. It rises on every second rising edge of ``clk``, so the register port's master must know which edges those are. It finds them from ``csr_phase``, a register-domain output that toggles on every ``csr_clk`` edge. The master drives its register-port inputs after a ``csr_clk`` edge and samples the outputs at the next one. At the slow corner ``csr_phase`` changes 385.6 to 455.0 ps after the rising edge at ``clk``, and at the fast corner 259.1 to 300.6 ps after it (Clock insertion).
+The chip gives every slice's ``clk`` pin the same clock. ``csr_clk`` is made inside the block. It rises on every second rising edge of ``clk``, so the register port's master must know which edges those are. It finds them from ``csr_phase``, a register-domain output that toggles on every ``csr_clk`` edge. The master drives its register-port inputs after a ``csr_clk`` edge and samples the outputs at the next one. At the slow corner ``csr_phase`` changes 385.3 to 453.6 ps after the rising edge at ``clk``, and at the fast corner 256.8 to 297.2 ps after it (Clock insertion).
 
 The divider keeps its phase through a core reset alone and through a register reset alone. Any interval in which both resets are asserted together restarts it, and ``csr_clk`` then runs at the ``clk`` rate until the later of the two resets is released. After every such overlap the master must align to ``csr_phase`` again before its next transfer. The design review found that a master one core cycle off the phase keeps only 3 ps of its 830 ps budget (Design review, row L3).
 
@@ -182,29 +182,29 @@ Every flop is a scan flop (``SDFHx1``, which has only QN, so the chains invert).
    * - chains
      - 16, from ``scan_in[k]`` to ``scan_out[k]``
    * - lengths
-     - chains 0 to 13 hold 1,184 flops and chains 14 and 15 hold 1,183 (18,942 in all), and chains 12 to 14 hold a lockup latch each
+     - chains 0 to 13 hold 1,185 flops and chains 14 and 15 hold 1,184 (18,958 in all), and chains 12 to 14 hold a lockup latch each
    * - register domain
-     - its 54 flops are in chains 12, 13 and 14 (15, 27 and 12 flops), each part joined to the core part of its chain by one lockup latch (``scan_lockup_12`` to ``scan_lockup_14``, ``DLLx1``)
+     - its 54 flops are in chains 12, 13 and 14 (21, 16 and 17 flops), each part joined to the core part of its chain by one lockup latch (``scan_lockup_12`` to ``scan_lockup_14``, ``DLLx1``)
    * - shift clock
-     - ``clk`` at 10 ns in shift mode, so a load of 1,184 cycles takes 11.84 us
+     - ``clk`` at 10 ns in shift mode, so a load of 1,185 cycles takes 11.85 us
    * - shift mode
      - ``test_mode`` = 1 holds the divider gate open, so every flop shifts on ``scan_clk``. ``scan_en`` = 1 opens every clock gate and selects the scan input of every flop.
    * - functional mode
      - ``test_mode`` = 0 and ``scan_en`` = 0
 
-No chain ends on a synchronizer's first stage. The project's shift simulation passed on F23's final netlist, with 18,942 flops on 16 chains and 1,440 shift cycles, and every scan port has a ``BUFx2`` of its own.
+No chain ends on a synchronizer's first stage. The project's shift simulation passed on F28's final netlist, with 18,958 flops on 16 chains and 1,441 shift cycles, and every scan port has a ``BUFx2`` of its own.
 
 Power and IR drop
 -----------------
 
-F23's sign-off took 187.8 mW on the bench's workload test at the typical corner (F14, before the Vt swaps: 187.7 mW). Its static drop was 1.60% on ``VDD`` (11.2 mV) and 1.45% on ``VSS`` (10.1 mV), against the limit of 3%. That analysis fed each net over its 15 M9 pin shapes, and the drop with the chip's own feed points has not been analysed. The flow's own drop analysis in F23's final report (as in F19's) read 63.2 mV (10.03%) on ``VDD`` and 57.7 mV (9.15%) on ``VSS``. It uses the same grid, straps and solver, but takes its currents from the slow corner at 0.63 V with the timer's default switching activity (243 mW), which puts a hot spot in logic along the south edge that only leaks on the workload. The sign-off figure is the one that stands (run record "Repair after routing in the chain", IR drop).
+F28's sign-off took 187.9 mW on the bench's workload test at the typical corner. Its static drop was 1.53% on ``VDD`` (10.7 mV) and 1.40% on ``VSS`` (9.8 mV), against the limit of 3%. That analysis fed each net over its 15 M9 pin shapes, and the drop with the chip's own feed points has not been analysed. The flow's own drop analysis in F28's final report read 52.3 mV (8.30%) on ``VDD`` and 46.9 mV (7.44%) on ``VSS``. It uses the same grid, straps and solver, but takes its currents from the slow corner at 0.63 V with the timer's default switching activity (251 mW), which puts a hot spot in logic along the south edge that only leaks on the workload. The sign-off figure is the one that stands (run record "Repair after routing in the chain", IR drop).
 
 The block is fed over its M9 pins, 15 straps of 1.6 um for each net across the full height. M8 carries horizontal supply straps under them, and neither layer carries signals.
 
 Abstract
 --------
 
-The abstract is written by OpenROAD's ``write_abstract_lef -bloat_occupied_layers``. That command blocks the whole outline on every layer that holds a shape, M8 and M9 included, and gives the supplies their M9 pins only. ``scripts/handoff_abstract.tcl`` then drops the blockages above M7 and adds every supply shape on M8 and M9 to its pin, so the chip can route over the block on M8 and M9 between the straps and can connect to them. The abstract is read back after it is written, and each of the 3,289 pins must carry exactly the shapes of its placed pin in the database (the supplies their M9 pins, beside the M8 straps). On F23 all of them did, as on F19. The blockage on M1 to M7 covers the pins at the edges too, as the command writes it.
+The abstract is written by OpenROAD's ``write_abstract_lef -bloat_occupied_layers``. That command blocks the whole outline on every layer that holds a shape, M8 and M9 included, and gives the supplies their M9 pins only. ``scripts/handoff_abstract.tcl`` then drops the blockages above M7 and adds every supply shape on M8 and M9 to its pin, so the chip can route over the block on M8 and M9 between the straps and can connect to them. The abstract is read back after it is written, and each of the 3,289 pins must carry exactly the shapes of its placed pin in the database (the supplies their M9 pins, beside the M8 straps). On F28 all of them did. The blockage on M1 to M7 covers the pins at the edges too, as the command writes it.
 
 Timing views
 ------------
@@ -238,25 +238,25 @@ The views leave out:
      - result
    * - slow
      - 0.00 ps
-     - -0.52 ps (``ring_out_data[167]``)
+     - -0.54 ps (``ring_out_data[110]``)
      - as the block to 0.00 ps
      - passes
    * - typical
      - 0.00 ps
-     - -0.51 ps (``ring_out_data[167]``)
+     - -0.53 ps (``ring_out_data[110]``)
      - as the block
      - passes
    * - fast
      - 0.00 ps
-     - -0.53 ps (``ring_out_data[167]``)
+     - -0.54 ps (``ring_out_data[110]``)
      - as the block
      - passes
 
-F11's views failed this check at every corner: every output arc read later than the block, by up to 15.19 ps at the slow corner, because they were written with the SDC's output load (see above). Written without it, F11's slow view read up to 4.26 ps early instead, at the ring outputs whose port buffers lay farthest from their pins (67.8 um for ``ring_out_data[139]``), since a view's table adds the load through the driver alone and not through the routed wire to the pin. From F13 on every output port's buffer is placed at its pin, and F23's views agree with the block to 0.53 ps, as F19's did.
+F11's views failed this check at every corner: every output arc read later than the block, by up to 15.19 ps at the slow corner, because they were written with the SDC's output load (see above). Written without it, F11's slow view read up to 4.26 ps early instead, at the ring outputs whose port buffers lay farthest from their pins (67.8 um for ``ring_out_data[139]``), since a view's table adds the load through the driver alone and not through the routed wire to the pin. From F13 on every output port's buffer is placed at its pin, and F28's views agree with the block to 0.54 ps.
 
 The insertion in the views is lower than in the clock report below, which counts the SDC's derates and the driving cell at ``clk``.
 
-``make test-handoff-check`` gives the comparison doctored copies of the views and passes only if each is caught: a setup arc 20 ps off, a clock-to-output 10 ps early, a latest insertion 15 ps short, and the slow view read against the fast block. On F23's views it passes: the views as written pass, and every doctored copy is caught.
+``make test-handoff-check`` gives the comparison doctored copies of the views and passes only if each is caught: a setup arc 20 ps off, a clock-to-output 10 ps early, a latest insertion 15 ps short, and the slow view read against the fast block. On F28's views it passes: the views as written pass, and every doctored copy is caught.
 
 The same run gives the ring link between two slices whose ``clk`` pins are clocked together, before the top's wire, uncertainty and derates:
 
@@ -268,19 +268,19 @@ The same run gives the ring link between two slices whose ``clk`` pins are clock
      - hold margin from the views (ps)
      - hold margin from the block's earliest clock-to-output (ps)
    * - slow
-     - 350.6 (``ring_out_valid``)
-     - 216.2 (``ring_out_data[536]``)
-     - 197.9 (``ring_out_data[536]``)
+     - 389.1 (``ring_out_valid``)
+     - 235.3 (``ring_out_data[473]``)
+     - 218.2 (``ring_out_data[473]``)
    * - typical
-     - 475.1 (``ring_out_valid``)
-     - 144.9
-     - 131.6
+     - 503.5 (``ring_out_valid``)
+     - 158.8
+     - 146.4
    * - fast
-     - 546.9 (``ring_out_valid``)
-     - 106.1
-     - 95.2
+     - 570.2 (``ring_out_valid``)
+     - 117.3
+     - 107.0
 
-F23 meets hold at the fast corner by 1.7 ps in both modes, and the ring ports meet hold. In F19, with LVT as the slowest Vt, the worst hold paths ran from the thread-port inputs ``thr_req_wdata[14]`` and ``[7]`` into port 0's queue (-0.6 ps in func mode, -0.2 ps in shift mode). Between two slices the upstream data change at least 95.2 ps after the downstream hold requirement at the fast corner (table above), before the top's wire and derates.
+F28 meets hold at the fast corner by 1.5 ps in both modes, at the scan input of a write-back data flop, and the ring ports meet hold. The thread-port inputs meet it by 2.5 ps (``thr_req_wdata`` into port 4's queue). Between two slices the upstream data change at least 107.0 ps after the downstream hold requirement at the fast corner (table above), before the top's wire and derates.
 
 Pin order
 ---------
@@ -292,15 +292,15 @@ The ring and packet-memory pin orders are part of the hand-off, so the neighbour
 Clock insertion
 ---------------
 
-The clock report (``make clock-report``) judges insertion against 350 ps (420 ps in ``csr_clk``) and skew against 80 ps at the slow corner. F23 meets both on its final SPEF, as F19 did: ``core_clk`` reaches its flop and SRAM pins at 297.8 to 345.4 ps, with 47.7 ps of skew, and ``csr_clk`` at 318.0 to 324.4 ps. The tables are generated by ``make clock-tables`` and replaced by each release run.
+The clock report (``make clock-report``) judges insertion against 350 ps (420 ps in ``csr_clk``) and skew against 80 ps at the slow corner. F28 meets both on its final SPEF: ``core_clk`` reaches its flop and SRAM pins at 287.6 to 341.8 ps, with 54.1 ps of skew, and ``csr_clk`` at 305.7 to 311.7 ps. The tables are generated by ``make clock-tables`` and replaced by each release run.
 
 .. include:: clock_tables.rst
 
 Known limits
 ------------
 
-- F23 meets setup at the slow corner by 0.9 ps and hold at the fast corner by 1.7 ps. Before the Vt swaps (F14) setup missed by 74.8 ps at 128 endpoints.
-- 164 pins are over the 320 ps slew limit at the slow corner (worst 823.1 ps). No pin is over the capacitance limit.
+- F28 meets setup at the slow corner by 6.1 ps and hold at the fast corner by 1.5 ps. Before the Vt swaps setup missed by 50.0 ps.
+- 114 pins are over the 320 ps slew limit at the slow corner (worst 674.4 ps), and 107 at the typical and at the fast corner, on 25 long nets inside the block. No pin is over the capacitance limit, and no port is among them.
 - The SRAM views are typical only. The SDC derates them by 10% either way, and every corner reads the same view.
 - The views carry no derates, no register-port arcs and no earliest clock-to-output (see Timing views).
 - The three SPEF files are one extraction.

@@ -64,7 +64,7 @@ The worst setup path runs from port 4's ``granted_slot[0]`` into bank 15's ``a_d
      - 1.84%, 189.5 mW
      - 1.89%, 193.8 mW
 
-F11's routed layout was committed as ``layout.png`` (``make routed-picture``), which now holds F13's (below).
+F11's routed layout was committed as ``layout.png`` (``make routed-picture``), which now holds the picture of run F28.
 
 The slew repair with a 20% margin and the triple-width trunk did what they were for. Setup and hold got worse because the tree did: every class that misses runs between branches whose arrivals lie 100 ps or more apart. The flow's own drop analysis in the final report read 10.66% on ``VDD`` and 9.62% on ``VSS`` at the slow corner; the sign-off command's figure, 1.81% and 1.89% at the typical corner with its own feed at the M9 pins, is the one that stands.
 
@@ -205,9 +205,6 @@ Every clock target is met on the final SPEF: insertion at most 350 ps, skew at m
 
 What got worse is slew, and setup with it. The 1,306 slew misses sit on nets of seven or eight loads spread over about 120 um of the ring band (``net17781``, ``net31423``, ``net31464``), driven by the placement's and the hook's repair buffers. The repair saw them on the hook's second route, and the flow's last route, which no repair follows, routed every net again. The worst setup path, port 5's grant into bank 5's stage A, is launched 54 ps after it is captured and runs through two broadcast buffers driving 43 to 59 fF and an OAI22 with a 266 ps slew. In the last route's guides two of them run mostly on M2 and M3 (``net31464``: 50 um of M2 and 112 um of M3 against 153 um above; ``net31423``: 58 and 112 um against 116 um above), the thin layers. The shift-mode hold misses are register-port inputs (``csr_rready``), which passed in F11; what F11 had on these inputs has not been compared. Trial C7 ran F13's global-route stage twice more from its tree database on 6 threads, once as committed and once with the hook's closing placement estimate left out, so that the last route would judge each net on the read-back parasitics instead. Both gave F13's last route to the micron (1,595,869 um) and its timing (setup -35.9 ps, hold -0.8 ps), so the closing estimate is not what put these nets on the thin layers, and the stage repeats exactly at another thread count. A slew report added to the second hook counted 940 violator lines on the last route's parasitics with both corners loaded, so the misses are visible before detailed routing. Their layers in the hook's second route were not read. The next step is a slew and hold repair on the last route's own parasitics, by the same read-back form and one more full route, or by the repair after routing on the extracted layout.
 
-F13's routed layout is ``layout.png`` (``make routed-picture``), and ``overview.png`` shows it without wires.
-
-.. image:: layout.png
-   :width: 560
+F13's routed layout was committed as ``layout.png`` (``make routed-picture``), which now holds the picture of run F28.
 
 ``make handoff-test`` passes at every corner on F13's views: the clock-to-output of every ring output agrees with the block's own timing to within 0.53 ps, since the port buffers now sit at their pins and the views are written without the SDC's output load. ``make test-handoff-check`` passes too: the views as written pass and every doctored copy is caught.

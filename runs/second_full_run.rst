@@ -237,7 +237,7 @@ Own checks
 
 The tree was balanced to 344.1 ps on the placement estimate; on the final SPEF it reads 393 to 503 ps at the slow corner. Closing it needs the tree balanced on routed parasitics, or a post-route ECO on the clock nets.
 
-F2's routed layout was committed as ``layout.png`` (``make routed-picture``), which now holds the picture of run F13.
+F2's routed layout was committed as ``layout.png`` (``make routed-picture``), which now holds the picture of run F28.
 
 Run F3: ring stations at their pins
 -----------------------------------
