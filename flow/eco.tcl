@@ -148,6 +148,15 @@ proc net_signatures {} {
     return $signatures
 }
 
+proc estimate_changed_nets {nets_routed} {
+    dict for {name members} [net_signatures] {
+        if {![dict exists $nets_routed $name] || [dict get $nets_routed $name] ne $members} {
+            est::estimate_parasitic_net [sta::find_net $name]
+        }
+    }
+    sta::delays_invalid
+}
+
 # ROUND
 # A round extracts the layout, repairs slew, capacitance, setup and hold on the extracted parasitics,
 # places the changed cells and routes the block again, every unchanged net along its old guides. Nets
@@ -193,7 +202,11 @@ if {$misses > 0} {
     # The resizer finds slew misses on the extracted parasitics but places repeaters on its Steiner
     # estimate, which reads some routed nets far short (net15513 of run F2: 50 fF extracted, 14 fF
     # estimated). Repair runs again with the estimate's wire resistance and capacitance scaled up, so it
-    # buffers what is left.
+    # buffers what is left. A net keeps the estimate made when the repair changed it, and setting the
+    # wire RC does not estimate it again, so every net that differs from the routed layout is estimated
+    # anew before each pass. On run F28's final layout a load of net32865 read 119 ps on the estimate,
+    # still 119 ps after the wire RC was set three times higher and a pass ran, and 831 ps at that RC once
+    # the nets were estimated again.
     set cells_step [inventory]
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
     set rc_file $::env(PLATFORM_DIR)/setRC.tcl
@@ -208,9 +221,11 @@ if {$misses > 0} {
     }
     foreach scale $::env(ECO_WIRE_RC_SCALES) {
         set_wire_rc -signal -resistance [expr {$resistance * $scale}] -capacitance [expr {$capacitance * $scale}]
+        estimate_changed_nets $nets_routed
         repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
     }
     source $rc_file
+    estimate_changed_nets $nets_routed
     set cells_now [inventory]
     record_cells "slew" $cells_step $cells_now
     lap "slew repair"
