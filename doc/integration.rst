@@ -3,7 +3,7 @@ Integration notes
 
 estuary_hc is one header-cache slice of the network processor, one flat block on ASAP7 at 1.2 GHz (833 ps). Its die is 324.432 x 164.430 um, with 16 ``fakeram_256x64`` banks in two rows of eight and the ``fakeram7_256x34`` directory at the east end of the lower row. The chip places eight slices side by side. The 544-bit packet ring leaves each slice on its east edge and enters the next one on its west edge, packet memory lies under the south edge, and the thread and window ports come in on the north edge. These notes give the chip team what the block expects of its neighbours and what it hands over.
 
-Every figure below comes from run F28, unless it names another source (run record "A clean run after the fill intake mend"). F28 built the block from a clean checkout of commit 0d38092 through ``make signoff``, with one round of the repair after routing and the Vt swaps after it, and ``make handoff`` then ran on its final database. F28 is not signed off: its slew misses are listed under Known limits. Release 1.0 (commit 982eafd, run F11) is an older RTL and is not signed off either. The generated tables below were written from F28's final database.
+Every figure below comes from run F29, unless it names another source (run record "Slew repair on the scaled estimate"). F29 is the layout of commit a356fcf: run F28 built the block from a clean checkout of commit 0d38092 through ``make signoff``, and F29 ran its chain again from the repair after routing on, with one round of that repair and the Vt swaps after it. ``make handoff`` then ran on F29's final database. F29 is not signed off: its slew misses are listed under Known limits. Release 1.0 (commit 982eafd, run F11) is an older RTL and is not signed off either. The generated tables below were written from F29's final database.
 
 Hand-off files
 --------------
@@ -55,7 +55,7 @@ Clocks
      - 10 ns
      - every flop while ``test_mode`` is 1
 
-The chip gives every slice's ``clk`` pin the same clock. ``csr_clk`` is made inside the block. It rises on every second rising edge of ``clk``, so the register port's master must know which edges those are. It finds them from ``csr_phase``, a register-domain output that toggles on every ``csr_clk`` edge. The master drives its register-port inputs after a ``csr_clk`` edge and samples the outputs at the next one. At the slow corner ``csr_phase`` changes 385.3 to 453.6 ps after the rising edge at ``clk``, and at the fast corner 256.8 to 297.2 ps after it (Clock insertion).
+The chip gives every slice's ``clk`` pin the same clock. ``csr_clk`` is made inside the block. It rises on every second rising edge of ``clk``, so the register port's master must know which edges those are. It finds them from ``csr_phase``, a register-domain output that toggles on every ``csr_clk`` edge. The master drives its register-port inputs after a ``csr_clk`` edge and samples the outputs at the next one. At the slow corner ``csr_phase`` changes 382.8 to 450.5 ps after the rising edge at ``clk``, and at the fast corner 254.3 to 294.2 ps after it (Clock insertion).
 
 The divider keeps its phase through a core reset alone and through a register reset alone. Any interval in which both resets are asserted together restarts it, and ``csr_clk`` then runs at the ``clk`` rate until the later of the two resets is released. After every such overlap the master must align to ``csr_phase`` again before its next transfer. The design review found that a master one core cycle off the phase keeps only 3 ps of its 830 ps budget (Design review, row L3).
 
@@ -192,19 +192,19 @@ Every flop is a scan flop (``SDFHx1``, which has only QN, so the chains invert).
    * - functional mode
      - ``test_mode`` = 0 and ``scan_en`` = 0
 
-No chain ends on a synchronizer's first stage. The project's shift simulation passed on F28's final netlist, with 18,958 flops on 16 chains and 1,441 shift cycles, and every scan port has a ``BUFx2`` of its own.
+No chain ends on a synchronizer's first stage. The project's shift simulation passed on F29's final netlist, with 18,958 flops on 16 chains and 1,441 shift cycles, and every scan port has a ``BUFx2`` of its own.
 
 Power and IR drop
 -----------------
 
-F28's sign-off took 187.9 mW on the bench's workload test at the typical corner. Its static drop was 1.53% on ``VDD`` (10.7 mV) and 1.40% on ``VSS`` (9.8 mV), against the limit of 3%. That analysis fed each net over its 15 M9 pin shapes, and the drop with the chip's own feed points has not been analysed. The flow's own drop analysis in F28's final report read 52.3 mV (8.30%) on ``VDD`` and 46.9 mV (7.44%) on ``VSS``. It uses the same grid, straps and solver, but takes its currents from the slow corner at 0.63 V with the timer's default switching activity (251 mW), which puts a hot spot in logic along the south edge that only leaks on the workload. The sign-off figure is the one that stands (run record "Repair after routing in the chain", IR drop).
+F29's sign-off took 188.4 mW on the bench's workload test at the typical corner. Its static drop was 1.55% on ``VDD`` (10.9 mV) and 1.48% on ``VSS`` (10.4 mV), against the limit of 3%. That analysis fed each net over its 15 M9 pin shapes, and the drop with the chip's own feed points has not been analysed. The flow's own drop analysis in F29's final report read 52.0 mV (8.25%) on ``VDD`` and 47.1 mV (7.48%) on ``VSS``. It uses the same grid, straps and solver, but takes its currents from the slow corner at 0.63 V with the timer's default switching activity (252 mW), which puts a hot spot in logic along the south edge that only leaks on the workload. The sign-off figure is the one that stands (run record "Repair after routing in the chain", IR drop).
 
 The block is fed over its M9 pins, 15 straps of 1.6 um for each net across the full height. M8 carries horizontal supply straps under them, and neither layer carries signals.
 
 Abstract
 --------
 
-The abstract is written by OpenROAD's ``write_abstract_lef -bloat_occupied_layers``. That command blocks the whole outline on every layer that holds a shape, M8 and M9 included, and gives the supplies their M9 pins only. ``scripts/handoff_abstract.tcl`` then drops the blockages above M7 and adds every supply shape on M8 and M9 to its pin, so the chip can route over the block on M8 and M9 between the straps and can connect to them. The abstract is read back after it is written, and each of the 3,289 pins must carry exactly the shapes of its placed pin in the database (the supplies their M9 pins, beside the M8 straps). On F28 all of them did. The blockage on M1 to M7 covers the pins at the edges too, as the command writes it.
+The abstract is written by OpenROAD's ``write_abstract_lef -bloat_occupied_layers``. That command blocks the whole outline on every layer that holds a shape, M8 and M9 included, and gives the supplies their M9 pins only. ``scripts/handoff_abstract.tcl`` then drops the blockages above M7 and adds every supply shape on M8 and M9 to its pin, so the chip can route over the block on M8 and M9 between the straps and can connect to them. The abstract is read back after it is written, and each of the 3,289 pins must carry exactly the shapes of its placed pin in the database (the supplies their M9 pins, beside the M8 straps). On F29 all of them did. The blockage on M1 to M7 covers the pins at the edges too, as the command writes it.
 
 Timing views
 ------------
@@ -252,11 +252,11 @@ The views leave out:
      - as the block
      - passes
 
-F11's views failed this check at every corner: every output arc read later than the block, by up to 15.19 ps at the slow corner, because they were written with the SDC's output load (see above). Written without it, F11's slow view read up to 4.26 ps early instead, at the ring outputs whose port buffers lay farthest from their pins (67.8 um for ``ring_out_data[139]``), since a view's table adds the load through the driver alone and not through the routed wire to the pin. From F13 on every output port's buffer is placed at its pin, and F28's views agree with the block to 0.54 ps.
+F11's views failed this check at every corner: every output arc read later than the block, by up to 15.19 ps at the slow corner, because they were written with the SDC's output load (see above). Written without it, F11's slow view read up to 4.26 ps early instead, at the ring outputs whose port buffers lay farthest from their pins (67.8 um for ``ring_out_data[139]``), since a view's table adds the load through the driver alone and not through the routed wire to the pin. From F13 on every output port's buffer is placed at its pin, and F29's views agree with the block to 0.54 ps.
 
 The insertion in the views is lower than in the clock report below, which counts the SDC's derates and the driving cell at ``clk``.
 
-``make test-handoff-check`` gives the comparison doctored copies of the views and passes only if each is caught: a setup arc 20 ps off, a clock-to-output 10 ps early, a latest insertion 15 ps short, and the slow view read against the fast block. On F28's views it passes: the views as written pass, and every doctored copy is caught.
+``make test-handoff-check`` gives the comparison doctored copies of the views and passes only if each is caught: a setup arc 20 ps off, a clock-to-output 10 ps early, a latest insertion 15 ps short, and the slow view read against the fast block. On F29's views it passes: the views as written pass, and every doctored copy is caught.
 
 The same run gives the ring link between two slices whose ``clk`` pins are clocked together, before the top's wire, uncertainty and derates:
 
@@ -268,19 +268,19 @@ The same run gives the ring link between two slices whose ``clk`` pins are clock
      - hold margin from the views (ps)
      - hold margin from the block's earliest clock-to-output (ps)
    * - slow
-     - 389.1 (``ring_out_valid``)
-     - 235.3 (``ring_out_data[473]``)
-     - 218.2 (``ring_out_data[473]``)
+     - 379.5 (``ring_out_valid``)
+     - 232.9 (``ring_out_data[455]``)
+     - 215.4 (``ring_out_data[455]``)
    * - typical
-     - 503.5 (``ring_out_valid``)
-     - 158.8
-     - 146.4
+     - 497.5 (``ring_out_valid``)
+     - 157.8
+     - 145.0
    * - fast
-     - 570.2 (``ring_out_valid``)
-     - 117.3
-     - 107.0
+     - 566.0 (``ring_out_valid``)
+     - 117.0
+     - 106.6
 
-F28 meets hold at the fast corner by 1.5 ps in both modes, at the scan input of a write-back data flop, and the ring ports meet hold. The thread-port inputs meet it by 2.5 ps (``thr_req_wdata`` into port 4's queue). Between two slices the upstream data change at least 107.0 ps after the downstream hold requirement at the fast corner (table above), before the top's wire and derates.
+F29 meets hold at the fast corner by 2.1 ps in both modes, at a data input of bank 8's SRAM, and the ring ports meet hold. The thread-port inputs meet it by 2.2 ps (``thr_req_valid[5]`` into port 5's queue). Between two slices the upstream data change at least 106.6 ps after the downstream hold requirement at the fast corner (table above), before the top's wire and derates.
 
 Pin order
 ---------
@@ -292,15 +292,15 @@ The ring and packet-memory pin orders are part of the hand-off, so the neighbour
 Clock insertion
 ---------------
 
-The clock report (``make clock-report``) judges insertion against 350 ps (420 ps in ``csr_clk``) and skew against 80 ps at the slow corner. F28 meets both on its final SPEF: ``core_clk`` reaches its flop and SRAM pins at 287.6 to 341.8 ps, with 54.1 ps of skew, and ``csr_clk`` at 305.7 to 311.7 ps. The tables are generated by ``make clock-tables`` and replaced by each release run.
+The clock report (``make clock-report``) judges insertion against 350 ps (420 ps in ``csr_clk``) and skew against 80 ps at the slow corner. F29 meets both on its final SPEF: ``core_clk`` reaches its flop and SRAM pins at 285.9 to 342.7 ps, with 56.8 ps of skew, and ``csr_clk`` at 302.7 to 308.7 ps. The tables are generated by ``make clock-tables`` and replaced by each release run.
 
 .. include:: clock_tables.rst
 
 Known limits
 ------------
 
-- F28 meets setup at the slow corner by 6.1 ps and hold at the fast corner by 1.5 ps. Before the Vt swaps setup missed by 50.0 ps.
-- 114 pins are over the 320 ps slew limit at the slow corner (worst 674.4 ps), and 107 at the typical and at the fast corner, on 25 long nets inside the block. No pin is over the capacitance limit, and no port is among them.
+- F29 meets setup at the slow corner by 6.0 ps and hold at the fast corner by 2.1 ps. Before the Vt swaps setup missed by 50.9 ps.
+- 23 pins are over the 320 ps slew limit at the slow corner (worst 385.8 ps), 10 at the typical and 13 at the fast corner, on 5 long nets inside the block. No pin is over the capacitance limit, and no port is among them.
 - The SRAM views are typical only. The SDC derates them by 10% either way, and every corner reads the same view.
 - The views carry no derates, no register-port arcs and no earliest clock-to-output (see Timing views).
 - The three SPEF files are one extraction.

@@ -555,6 +555,15 @@ Each row is one flow run of ``estuary_hc`` at the slow corner (SS, 0.63 V, 100 C
      - 0
      - 0 router violations, 0 DRC markers
      - 15,499 of cells
+   * - F29
+     - 7780a65 (F28's build from round 1 on; as a356fcf)
+     - sign-off, after one round of the repair after routing and the Vt swaps
+     - +6.0
+     - 0
+     - +2.1 (func), +2.1 (shift)
+     - 0
+     - 0 router violations, 0 DRC markers
+     - 15,634 of cells
 
 Up to P4, hold is read before the clock tree and without hold repair, so it only shows that hold repair will be needed. From P5 on, it is read after hold repair, with the fast corner alone loaded.
 
@@ -562,7 +571,7 @@ P7 stopped in hold repair after the tree (RSZ-0060, the resizer's buffer limit, 
 
 F1's timing is the global-route report after its repair, with both corners loaded (setup slow, hold fast). F2's is the sign-off command's, one corner at a time on its own extraction of the final layout: setup at the slow corner, hold at the fast one; its area is the sign-off command's cell area (``cell_area_um2``) plus the SRAMs' LEF outlines. F2 is the second full pass from a clean checkout (run record "Second full run"), and the first to reach the sign-off step; F3 was a clean checkout of 1db22a3 beside it, which moved the ring stations to their pins and overflowed global routing at the east edge (same record).
 
-``runs/signoff.csv`` holds the sign-off figures that later runs are compared with; it is written by ``signoff run signoff/estuary_hc.toml --record`` and was last written by F28's sign-off (run record "A clean run after the fill intake mend").
+``runs/signoff.csv`` holds the sign-off figures that later runs are compared with; it is written by ``signoff run signoff/estuary_hc.toml --record`` and was last written by F29's sign-off (run record "Slew repair on the scaled estimate").
 
 C2 to C5 are clock-tree trials of the layer fix, the balance on global routes and three tree forms, E3 is the third placement of the east ring station, and F4 is a clean checkout with all of them, stopped in the repair after global routing; all are in the run record "Closure after the second full run", which also gives the rtl check on the new synthesis and the first try of a repair after routing on F2's layout.
 
@@ -586,7 +595,9 @@ F23 is a copy of F19's build with a fresh checkout at 4f3da59, from the Vt-swap 
 
 F28 is a clean checkout of 0d38092, the first RTL after the fill intake mend, through ``make signoff SIGNOFF_RECORD=1`` in one chain from synthesis to the verdict, with its checkout moved to 7819faa (bench and documents only) before the sign-off step, then ``make handoff``, read as F2 (run record "A clean run after the fill intake mend").
 
-Records: `Trial synthesis and PEND_DEPTH <trial_synthesis.rst>`_, `Placement timing <placement_timing.rst>`_, `Clock tree <clock_tree.rst>`_, `Routing <routing.rst>`_, `First full run <first_full_run.rst>`_, `Second full run <second_full_run.rst>`_, `Closure after the second full run <closure.rst>`_, `Registered pick <registered_pick.rst>`_, `Repair after routing <repair_after_routing.rst>`_, `Resistance-aware global routing <layer_resistance.rst>`_, `Repair after routing in the chain <repair_rounds.rst>`_, `Margins in the round and Vt swaps after it <vt_swaps.rst>`_, `A second round with the clock nets held <held_clock_round.rst>`_, `A clean run after the fill intake mend <fill_intake_mend.rst>`_.
+F29 is a copy of F28's build with a checkout of 502149a and the change of commit a356fcf (as 7780a65), from round 1 of the repair after routing on, through ``make signoff SIGNOFF_RECORD=1`` and ``make handoff``, read as F2 (run record "Slew repair on the scaled estimate").
+
+Records: `Trial synthesis and PEND_DEPTH <trial_synthesis.rst>`_, `Placement timing <placement_timing.rst>`_, `Clock tree <clock_tree.rst>`_, `Routing <routing.rst>`_, `First full run <first_full_run.rst>`_, `Second full run <second_full_run.rst>`_, `Closure after the second full run <closure.rst>`_, `Registered pick <registered_pick.rst>`_, `Repair after routing <repair_after_routing.rst>`_, `Resistance-aware global routing <layer_resistance.rst>`_, `Repair after routing in the chain <repair_rounds.rst>`_, `Margins in the round and Vt swaps after it <vt_swaps.rst>`_, `A second round with the clock nets held <held_clock_round.rst>`_, `A clean run after the fill intake mend <fill_intake_mend.rst>`_, `Slew repair on the scaled estimate <scaled_estimate.rst>`_.
 
 RTL freeze
 ----------

@@ -100,6 +100,6 @@ The lock check reported not applicable in this run, since the command found no l
      - 15,596.1 um2
      - 15,498.7 um2
 
-The 25 slew nets were read on F28's final database. 22 are driven by buffers that round 1 of the repair after routing inserted against slew (``BUFx12f`` and ``BUFx16f``, made SLVT by the Vt swaps for slew), and 3 by placement buffers (SLVT ``BUFx3``). Each net runs east-west for 1.6 to 3.6 times its pins' half-perimeter, 17 of them in the ring band between the bank rows and 8 across the upper bank row (``net32865``: 275 um of wire for 122 um, eight loads). A ``BUFx16f`` does not bring such a wire under the limit, The round's repair sees the new nets on its estimate (0 slew pins after repair), and their detailed route, through the crowded band, then makes them long again, so what is left needs buffers placed for the route that the nets will take. The slew row stays in the pending list with these figures.
+The 25 slew nets were read on F28's final database. 22 are driven by buffers that round 1 of the repair after routing inserted against slew (``BUFx12f`` and ``BUFx16f``, made SLVT by the Vt swaps for slew), and 3 by placement buffers (SLVT ``BUFx3``). Each net runs east-west for 1.6 to 3.6 times its pins' half-perimeter, 17 of them in the ring band between the bank rows and 8 across the upper bank row (``net32865``: 275 um of wire for 122 um, eight loads). A ``BUFx16f`` does not bring such a wire under the limit, so what is left needs buffers along it. The round's repair read no slew miss on its estimate after repair. Run F29 then found why the round's scaled passes missed these nets, and took the slew misses to 23 pins on 5 nets (run record "Slew repair on the scaled estimate").
 
 Not checked in this run: the second round of the repair after routing (``make signoff ECO_ROUNDS=2``) was not run on F28, and the limits were not compared with the locked copy.
