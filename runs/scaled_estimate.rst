@@ -84,7 +84,7 @@ The chain from round 1 to the verdict took 178 minutes on 4 to 14 threads. The s
      - 1.53%, 187.9 mW
      - 1.55%, 188.4 mW
 
-Every other check passed in both runs. The lock check reported not applicable, since the command found no locked copy beside the checkout to compare the limits with.
+Every other check passed in both runs. The lock check reported not applicable, since the command found no locked copy beside the checkout to compare the limits with. ``signoff run signoff/estuary_hc.toml --only lock`` in a checkout of 660fe96 that has the locked copy beside it passed.
 
 The 5 slew nets left were read on F29's final database. Four are driven by placement buffers (SLVT ``BUFx3``, 3 to 14 loads) and one by a ``BUFx16f`` that round 1 inserted. Each runs 1.9 to 3.5 times its pins' half-perimeter east-west, three across the upper bank row and two in the ring band (``net16107``: 260 um of wire for 100 um, 96 um on M4 and 122 um on vertical M5; ``net33562``: 189 um for 54 um, 105 um of it on vertical M3). ``net16107`` was over the limit in F28 as well. Why the round added no buffer to the four placement-buffer nets was not traced.
 
